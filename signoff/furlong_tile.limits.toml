@@ -1,0 +1,23 @@
+# furlong_tile: the hardened partition, sixteen instances in furlong
+kind = "block"
+kit = "asap7"
+cells = 56000                      # ceiling, twice the estimate of 28,000
+
+[limits]
+ir_drop_pct = 0.5                  # the tile's share of 2% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
