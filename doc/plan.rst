@@ -179,7 +179,9 @@ each tile counts its inliers. The tile returns nine words: the inlier count
 with the degenerate flag, and the eight coefficients.
 
 The best hypothesis over the frame's rounds is the non-degenerate one with
-the most inliers. Ties keep the earlier round and then the lower tile.
+the most inliers. Ties keep the earlier round and then the lower tile. A
+non-degenerate hypothesis is an estimate even when it counts no inlier, for
+example on nearly collinear points that pass the pivot threshold.
 
 Solver arithmetic
 -----------------
@@ -231,7 +233,7 @@ For each column ``k`` from 0 to 7:
    ``A = a / 2`` for ``L = 23``, so that ``2^22 <= A < 2^23``. Then
    ``q = (floor(2^45 / A) + 1) / 2`` (integer division), which is
    ``2^44 / A`` rounded to nearest. No tie can occur, and
-   ``2^21 < q <= 2^22``.
+   ``2^21 <= q <= 2^22``.
 4. Normalize row ``k``: for ``j = k+1 .. 8``,
    ``M[k][j] = sat(rne(sign(v) x M[k][j] x q, 6 + L))``.
    ``M[k][k]`` is taken as ``ONE`` and is not used again.

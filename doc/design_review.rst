@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+after the specification was written. Each row gives the failing case that
+was shown, its severity, the fix in the plan, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=...``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - O1
+     - Frame N+1 was written into the bank of frame N while N's RANSAC ran,
+       because the banks swapped only after N's homography left.
+     - serious
+     - Banks swap in the cycle the correspondence list is complete, the
+       same event that raises ``desc_ready``.
+     - ``test=workload``: 512-keypoint frames back to back with three
+       rounds each, every word against the model.
+   * - O2
+     - A 480-keypoint frame after two 512-keypoint frames matched against
+       stale words 240 to 255 of its bank, and against X after reset.
+     - serious
+     - Each bank keeps its count, absent reference slots get distance 511,
+       the builder stops at the count.
+     - ``test=sizes``: 512, 480, 481, 3, 0, 1, 4, 512, 511 keypoints into
+       reused banks.
+   * - O3
+     - The kit's SRAM models OR a write into the old word and start as X.
+     - serious
+     - Own simulation models: write replaces, unwritten words and reads
+       after ``ce_in`` low give X.
+     - Every bench run uses the own models; ``test=workload`` reuses each
+       SRAM several times, ``test=sizes`` reads banks after shorter frames.
+   * - O4
+     - Query words inside the stream made a direction 4,368 cycles long.
+     - serious
+     - A query field beside the stream fills shadow query registers
+       during the previous pass.
+     - ``test=workload`` prints ``FIGURE match_cycles`` (goal 4,200).
+   * - O5
+     - Two descriptors fill 512 bits and left no room for a header.
+     - minor
+     - The stream is 512 data bits, the query field and a 16-bit header.
+     - Tile pin placement and the top's strip routing at global route.
+   * - L1
+     - A 3-keypoint frame used an odd slot and later words holding old or
+       X data.
+     - serious
+     - As O2.
+     - As O2, with a first frame after reset in the reset runs.
+   * - L2
+     - Kit SRAM models, as O3.
+     - serious
+     - As O3.
+     - As O3.
+   * - L3
+     - An empty frame sent nothing and shifted every later result; a
+       stream switch by register write raced the keypoint stream.
+     - serious
+     - ``desc_first`` and ``desc_empty`` beside ``desc_last``.
+     - ``test=streams``: interleaved cameras with an empty frame, each
+       status word's frame number and code checked.
+   * - L4
+     - A synchronous reset did not reach flops behind a closed clock gate.
+     - serious
+     - The clock-gate wrapper opens its gate during reset; the reset's
+       minimum length counts that edge.
+     - The four-state reset simulation; core reset in mid-round followed by
+       a correct sequence in the reset runs.
+   * - L5
+     - A core reset cleared the pixel stages and dropped beats.
+     - serious
+     - The three pixel stages have no reset.
+     - Every bench run checks the pixel bus; one run toggles the core reset
+       during pixel traffic.
+   * - B1
+     - The pixel output budget seemed to include the full clock latency.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the top's
+       registers, which stay within 30 ps of it.
+     - Sign-off timing of ``pixel_out`` in func at SS, and the pixel bus's
+       three-cycle check.
+   * - B2
+     - Four 86.4 um columns left no room for the turn and entry strips.
+     - serious
+     - Tile about 83 x 89 um, two 15 um strips, die about 380 x 458 um.
+     - The top's global route in the strips, and the floorplan check in CI.
+   * - B3
+     - SRAM input hold at FF would take about 1,500 hold buffers.
+     - minor
+     - SRAM clock pins about 50 ps ahead of their registers.
+     - Hold at FF on the SRAM pins after the tree, with the hold-buffer
+       count in the run record.
+   * - B4
+     - A chain hop between tiles is about 30 ps at FF, leaving little for
+       skew.
+     - minor
+     - The tile's SDC gives chain inputs a hold margin of about 25 ps.
+     - Flat hold at FF across both levels on every chain hop.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - With 100 reference keypoints a pass sent 50 words, so the 32-bit
+       query field carried 1,600 of the 8,192 bits that the next pass needs,
+       and 26 lanes matched partial queries. With three lanes a tile even
+       full frames fall short.
+     - serious
+     - Every pass is 256 words, absent slots marked, and the query field is
+       16 x ``QUERY_LANES`` bits.
+     - ``test=sizes`` and ``test=streams`` with short reference frames,
+       bit-exact against the model.
+   * - S2
+     - Cameras A and B interleaved as A0 B0 A1 B1 matched A1 against B0 with
+       a normal status.
+     - serious
+     - ``desc_first`` is required whenever the frame loaded before is not
+       the same camera's previous frame; on a switch the host resends that
+       frame with ``desc_first`` first.
+     - ``test=streams`` follows the rule on a switch.
+   * - S3
+     - A first or empty frame during another frame's RANSAC had no result
+       slot and could overtake or overwrite the earlier result.
+     - serious
+     - Frames are processed in input order; a frame without matching gives
+       its result only after the frame before it has handed over its own,
+       and only then swaps banks. The status word carries the frame number.
+     - ``test=streams`` and ``test=sizes`` check every frame number.
+   * - S4
+     - After an empty frame the next frame's passes had no reference word
+       and no last flag, so matching hung.
+     - serious
+     - A frame with fewer than four keypoints on either side skips
+       matching and gives FEW_KEYPOINTS; passes are always 256 words.
+     - ``test=sizes`` and ``test=streams``: a frame right after an empty
+       one.
+   * - S5
+     - The top's IR analysis had power only for the SRAMs, while the tiles
+       draw most of the current through M8 and M9.
+     - serious
+     - The top's IR analysis takes each tile's power from the tile's own
+       workload run, on all sixteen instances, and fails without it.
+     - Top sign-off run (ir); not run yet.
