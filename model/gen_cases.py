@@ -194,9 +194,12 @@ def compare_estimate(result, truth):
 def workload():
     rng = random.Random(0x5EED0001)
     truth = homography(0.6, 1.004, 11.5, -7.25, 4.0e-6, -3.0e-6)
-    frames = [random_keypoints(rng, 512)]
+    # Keypoints stay inside a margin so that every one of the 512 matches in
+    # every frame, which gives rounds over 512 correspondences. Outliers are
+    # displaced keypoints that keep their descriptors.
+    frames = [random_keypoints(rng, 512, width=WIDTH - 240, height=HEIGHT - 240, left=120, top=120)]
     for _ in range(3):
-        frames.append(next_frame(rng, frames[-1], truth, 512))
+        frames.append(next_frame(rng, frames[-1], truth, 512, outlier_fraction=0.0, displaced_fraction=0.15))
 
     registers = [(fm.REG_CONFIG, config(204, 3)), (fm.REG_THRESHOLD, 48), (fm.REG_SEED, 0x2545F491)]
     beats = []

@@ -60,7 +60,7 @@ package furlong_pkg;
 
   // Cycles from a tile's sample word to its first correspondence word.
   // The engine's schedule must finish inside this window.
-  localparam int SOLVE_CYCLES = 200;
+  localparam int SOLVE_CYCLES = 176;
 
   // Cycles between correspondence words during inlier counting
   localparam int CORRESPONDENCE_SPACING = 4;
