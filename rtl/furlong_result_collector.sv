@@ -166,8 +166,13 @@ module furlong_result_collector import furlong_pkg::*; (
         logic chain;
         chain = s >= SLOTS / 2;
         if (arrival_keep[chain] && arrival_slot[chain] == SLOT_BITS'(s)) begin
-          slot_filled[2*s + 32'(arrival_half[chain])] <= 1'b1;
-          slot_complete[s] <= arrival_alone[chain] || slot_filled[2*s + 32'(!arrival_half[chain])];
+          if (arrival_half[chain]) begin
+            slot_filled[2*s+1] <= 1'b1;
+            slot_complete[s] <= arrival_alone[chain] || slot_filled[2*s];
+          end else begin
+            slot_filled[2*s] <= 1'b1;
+            slot_complete[s] <= arrival_alone[chain] || slot_filled[2*s+1];
+          end
         end else begin
           if (|slot_complete && next_slot == SLOT_BITS'(s)) begin
             slot_complete[s] <= 1'b0;
@@ -184,8 +189,11 @@ module furlong_result_collector import furlong_pkg::*; (
     for (int s = 0; s < SLOTS; s++) begin
       logic chain;
       chain = s >= SLOTS / 2;
-      if (arrival_keep[chain] && arrival_slot[chain] == SLOT_BITS'(s)) begin
-        slot_result[2*s + 32'(arrival_half[chain])] <= arrival_result[chain];
+      if (arrival_keep[chain] && arrival_slot[chain] == SLOT_BITS'(s) && arrival_half[chain]) begin
+        slot_result[2*s+1] <= arrival_result[chain];
+      end
+      if (arrival_keep[chain] && arrival_slot[chain] == SLOT_BITS'(s) && !arrival_half[chain]) begin
+        slot_result[2*s] <= arrival_result[chain];
       end
     end
   end
@@ -346,10 +354,14 @@ module furlong_result_collector import furlong_pkg::*; (
 
   // A coefficient of the tile that was best up to this cycle is kept. If a
   // new best appears in the same cycle, its own eight words overwrite it.
+  // Each coefficient slot compares its own index, since read_slang mis-reads
+  // a variable part-select written inside a loop.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (coefficient_valid[c] && best_valid && coefficient_tile[c] == best_tile && best_round == coefficient_round) begin
-        best_coefficients[SOLVER_BITS*coefficient_index[c] +: SOLVER_BITS] <= coefficient_value[c];
+      for (int k = 0; k < 8; k++) begin
+        if (coefficient_valid[c] && best_valid && coefficient_tile[c] == best_tile && best_round == coefficient_round && coefficient_index[c] == 3'(k)) begin
+          best_coefficients[SOLVER_BITS*k +: SOLVER_BITS] <= coefficient_value[c];
+        end
       end
     end
   end
