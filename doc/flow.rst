@@ -1,0 +1,242 @@
+Implementation flow
+===================
+
+Both levels are synthesized by OpenROAD-flow-scripts (ORFS) for ASAP7 and then
+go through the project's own OpenROAD stages. Each stage is a Tcl script that
+reads the database of the stage before it and writes its own under
+``build/``. The Makefile at the root runs them. Every stage depends on a
+stamp file that holds the SHA-256 of its input files, its settings and the
+tool versions, and the stamp is only rewritten when that hash changes. A stage
+is therefore redone when the content of its inputs changes, and not when a
+file is merely touched. Every OpenROAD run uses 8 threads (``THREADS``), so
+runs repeat exactly.
+
+==========================  ================================================  ==========================================
+target                      result                                            script
+==========================  ================================================  ==========================================
+``make synth-tile``         ``build/furlong_tile/1_synth.v``                  ``flow/furlong_tile/config.mk`` (ORFS)
+``make floorplan-tile``     ``build/furlong_tile/2_floorplan.odb``            ``flow/furlong_tile/floorplan.tcl``
+``make place-tile``         ``3_1_place_gp.odb``, ``3_2_place_scan.odb``,     ``place_global.tcl``, ``place_scan.tcl``,
+                            ``3_place.odb``                                   ``place.tcl``
+``make views-tile``         ``furlong_tile.lef``, ``furlong_tile_ss.lib``,     ``flow/furlong_tile/views.tcl``
+                            ``furlong_tile_ff.lib``
+``make early-tile``         ``build/signoff_early_tile/``                     ``signoff run --early``
+``make synth-top``          ``build/synth_top/1_synth.v``                     ``flow/synth_top/config.mk`` (ORFS)
+``make signoff``            all of the above, and the top's own targets
+==========================  ================================================  ==========================================
+
+The top's stages live in ``flow/furlong/`` and add their targets through
+``flow/furlong.mk``, which the Makefile includes when it exists.
+
+Synthesis
+---------
+
+Both levels use the same ORFS settings. The top is synthesized with
+``furlong_tile`` as a black box, because the tile is hardened on its own and
+placed as a macro.
+
+============================  ==========================  ========================================================
+setting                       value                       reason
+============================  ==========================  ========================================================
+``CORNER``                    ``WC``                      the platform maps at FF by default, and we close at SS
+``ASAP7_USE_VT``              ``LVT SLVT``                LVT is the default flavour and gives the flops
+                                                          and clock buffers, SLVT is allowed up to 28%
+``ADDER_MAP_FILE``            empty                       the platform's FA and HA cells give slow carry chains
+``SYNTH_ARGS``                ``-noabc``                  skips Yosys's generic ABC pass ahead of the Liberty
+                                                          mapping, which restructures arithmetic for area
+``DONT_USE_CELLS``            platform list and           DFFHQx4 has no scan twin (set on make's command
+                              ``DFFHQx4_ASAP7_75t_*``     line, because the platform overwrites it)
+``ABC_CLOCK_PERIOD_IN_PS``    1000
+============================  ==========================  ========================================================
+
+Without ``-noabc`` Yosys's ``synth`` runs a generic ``abc -fast`` before the
+flow's own ABC run against the Liberty. With it, the flow's speed script sees
+the arithmetic as Yosys built it, which is what we want for the popcount trees
+and the solver's multipliers.
+
+The clock gates are instantiated in the RTL (``ICGx1_ASAP7_75t_L`` inside
+``furlong_clock_gate``), so synthesis infers none. ``make synth-tile`` also
+copies the Yosys statistics to ``build/furlong_tile/1_synth_stat.txt``, and
+``flow/common/cell_count.py`` counts cells, buffers and flops from it.
+
+Tile floorplan
+--------------
+
+The tile's core is sized for 58% utilization of the cell area it will have
+after the clock tree and repair. ``floorplan.tcl`` computes the outline from
+the scan netlist, so the outline follows the RTL and ``QUERY_LANES``. It adds
+a BUFx2 for every port and an allowance of 6% for the clock tree, hold repair
+and routing repair, divides by 0.58 and keeps the plan's aspect ratio of 1.07
+(height over width). A margin of 1.08 um all round keeps the pins off the
+rows. For the netlist of the last run with two query lanes:
+
+==========================================  ==============
+step                                        value
+==========================================  ==============
+synthesis                                   6,321 um2
+scan netlist (6,888 flops to SDFH)          6,823 um2
+port buffers                                89 um2
+after tree and repair (+6%)                 7,327 um2
+core at 58%                                 12,637 um2
+core                                        108.59 x 116.37 um
+die                                         110.75 x 118.53 um
+==========================================  ==============
+
+Placement itself adds nothing. The placed tile has 6,822 um2 against 6,912
+um2 of scan netlist and port buffers, because timing-driven placement removes
+more of the synthesis buffers than repair adds. The allowance covers the clock
+tree and the hold buffers that the 25 ps margin on 602 chain inputs and the
+direct scan connections will take.
+
+Taps are placed every 25 um, with the same cell as end caps.
+
+Pins
+~~~~
+
+Stream and result pins face the neighbouring tiles. Every bit sits at the same
+height on the west and east edges, so a tile meets a neighbour in the same or
+the mirrored orientation pin for pin.
+
+==================================================  ============  =====  ==========================================
+pins                                                edge          layer  placement
+==================================================  ============  =====  ==========================================
+``stream_in_header``, ``_data``, ``_query``         west          M4     spread over the core height
+``stream_out_header``, ``_data``, ``_query``        east          M4     same heights as the inputs
+``result_in_header``, ``result_in_data``            east          M6     on M6 tracks clear of the power straps
+``result_out_header``, ``result_out_data``          west          M6     same heights as the inputs
+``scan_in``, ``tile_index``, ``core_rst_n``,         south         M5     1.008 um apart, ``core_clk`` at the
+``core_clk``, ``scan_en``, ``scan_out``                                  centre
+==================================================  ============  =====  ==========================================
+
+The 560 stream bits are spread evenly over the M4 tracks of the core height,
+about 0.2 um apart. The result chain uses M6 so that it does not share M4 with the stream, and so
+that both chains can leave the edge without crossing.
+
+Power grid
+~~~~~~~~~~
+
+Routing stops at M6. The grid has M1 and M2 rails on every row, M5 straps
+(0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch). The M6 straps
+run east to west across the core and are the tile's supply pins, so the top
+can land its M8 straps on them with stacked vias.
+
+Scan
+~~~~
+
+``scan_replace`` does not work on ASAP7, and ``swapMaster`` refuses a master
+with more pins. ``flow/common/scan_swap.tcl`` therefore rebuilds each
+``DFFHQNx<n>`` as the ``SDFHx<n>`` of the same flavour under the same name, at
+the floorplan, with SE on ``scan_en``. ``flow/common/scan_stitch.tcl`` stitches
+the chains after global placement. The flops are cut by x into four columns
+of equal counts, one chain each from ``scan_in[k]`` to ``scan_out[k]``. A
+chain climbs the west half of its column and comes down the east half, in a
+snake over bands of ten rows, so both of its ends lie near the scan pins on
+the south edge. It removes the tie cells that held ``scan_out`` low in the
+RTL and puts a buffer on each scan port. SDFH has only QN, so a chain
+inverts at every flop. The stitch runs in a session of its own, because the
+timer of a session that has already timed the design does not follow direct
+database edits.
+
+Placement
+~~~~~~~~~
+
+Every port gets a BUFx2, and global placement is timing and routability
+driven at a target density of 0.65. After the stitch, ``repair_design`` and
+``repair_timing -setup`` run at both corners, and detailed placement
+legalizes. Hold is left to the clock tree stage.
+
+Tile constraints
+----------------
+
+The constraints are in ps and fF. ``constraints/furlong_tile_func.sdc`` and
+``furlong_tile_shift.sdc`` each create ``core_clk`` and set ``scan_en`` by case
+analysis, then source ``furlong_tile_common.sdc`` for the rest. The flow reads
+``flow/furlong_tile/flow.sdc`` instead, which leaves ``scan_en`` free so that
+repair also sees the scan enable tree and the shift paths.
+
+======  ===========  ========  ==================================================
+mode    period       scan_en   scan_in and scan_out
+======  ===========  ========  ==================================================
+func    1000 ps      0         chain budgets
+shift   10000 ps     1         5000 ps on each side
+flow    1000 ps      free      chain budgets (``scan_en``: 5000 ps over ten cycles)
+======  ===========  ========  ==================================================
+
+In functional mode ``scan_out`` follows the last register of its chain, which
+is a functional register, so the scan ports keep the chain budgets there and
+need no exception. In the flow, ``scan_en`` gets its shift budget with a
+multicycle path of ten cycles, because it only switches on the shift clock.
+The mode files hold no exception apart from the case analysis on ``scan_en``.
+
+The clock has 30 ps of setup and 8 ps of hold uncertainty, and cells and nets
+get derates of 0.95 early and 1.05 late. Inputs are driven by a BUFx2 (the
+clock by a BUFx4) and outputs drive 2 fF. Port delays count from the mean
+clock arrival at the tile's registers (``at_mean_arrival``).
+
+Every tile port is registered on both sides, and neighbouring tiles face each
+other across a 6 um channel. A chain hop therefore runs from a stage B
+register of one tile, through its port buffer, across the channel and through
+the next tile's port buffer into its stage A register. We give each tile
+270 ps for its own side (1000 - 700 - 30), so each budget is 700 ps. The 700
+ps that a budget leaves outside cover the neighbour's 270 ps, the wire and the
+skew between the two tiles' clock trees. After placement the tile's own side
+takes 100 to 200 ps at SS (register to output pin) and up to 120 ps (input pin
+to register, with setup).
+
+For hold, the fastest clock-to-output of a placed tile is 52 ps at FF. The
+chain inputs get a minimum delay of 25 ps, which is 25 ps below that, so hold
+is repaired inside the tile with room for the skew between the unshared clock
+branches of two tiles. The outputs get a minimum delay of 0.
+
+=================  =========  =========  ==============================================
+ports              max        min        reason
+=================  =========  =========  ==============================================
+``stream_in_*``,   700 ps     25 ps      chain hop, hold margin inside the tile
+``result_in_*``
+``stream_out_*``,  700 ps     0 ps       chain hop
+``result_out_*``
+``core_rst_n``     700 ps     5 ps       last register of the top's reset pipeline
+``tile_index``     700 ps     5 ps       tied at the top and registered on entry
+``scan_in``        700 ps     5 ps       func (shift: 5000 ps, wired to the top's pins)
+``scan_out``       700 ps     0 ps       func (shift: 5000 ps)
+=================  =========  =========  ==============================================
+
+``tile_index`` never switches, because the top ties it. It still gets the
+chain budget, so that every input has an arrival and no exception is needed.
+
+Views for the top
+-----------------
+
+``flow/furlong_tile/views.tcl`` writes the LEF abstract and one Liberty view
+for each corner, each in a session with only that corner loaded. With several
+corners loaded, ``write_timing_model`` gives every view the slow
+clock-to-output, which would hide hold misses at the top. The views are
+written from the flow's SDC without driving cells, because the model folds the
+clock driver into every arc. The abstract blocks M1 to M6 over the whole
+tile.
+
+Results
+-------
+
+The figures below are from the last run with two query lanes, at SS for setup
+and FF for hold, with ideal clocks, the real uncertainty and 5% derates. Hold
+is not repaired before the clock tree, so the hold figure only shows that no
+path starts out far below zero.
+
+=====================================  ===========================
+figure                                 value
+=====================================  ===========================
+cells after synthesis                  47,599 (44,048 without buffers)
+flops (all scan, four chains)          6,888
+cells after placement (without taps)   47,189
+cell area after placement              6,822 um2 (54.0% of the core)
+SLVT share after placement             3.5%
+setup WNS and TNS (SS)                 0 ps and 0 ps (worst slack +15.6 ps)
+hold worst slack (FF)                  +4.8 ps
+=====================================  ===========================
+
+The worst setup paths run from the engine's schedule counter (``tick``)
+through about 25 levels of compare logic to the write enables of the matrix
+store. The stages take about 2 minutes for synthesis, 6 minutes for global
+placement and 1 minute for repair and detailed placement on 8 threads. Repeated runs with the
+same inputs give identical databases.
