@@ -52,14 +52,15 @@ module furlong_hypothesis_engine
   word_t current_y [4];
 
   // Matrix and pivot state
-  logic [8*24-1:0] slot0;
-  logic [8*24-1:0] slot2;
-  logic [8*24-1:0] slot7;
-  logic [8*24-1:0] slot8;
-  logic rotate;
+  logic [4*24-1:0] half_slot0;
+  logic [4*24-1:0] half_slot4;
+  logic [4*24-1:0] half_slot5;
+  logic [4*24-1:0] half_slot13;
+  logic [4*24-1:0] half_slot14;
+  logic [4*24-1:0] half_slot15;
   logic [7:0] write_enable;
   logic [8*24-1:0] write_data;
-  word_t factor [8];
+  logic [4*24-1:0] factor_half [2];
   logic [2:0] rank [8];
   logic [7:0] used;
   logic [2:0] pivot_current;
@@ -119,7 +120,7 @@ module furlong_hypothesis_engine
   logic [3:0] round_ups;
   logic [3:0] update_valid [3];
   logic [2:0] update_row [3][4];
-  logic [3:0] update_zero [2];
+  logic [3:0] update_zero [3];
   logic [3:0] norm_valid [3];
   logic pivot_write_valid [3];
   logic [2:0] pivot_write_row [3];
@@ -141,8 +142,13 @@ module furlong_hypothesis_engine
     return {{6{coordinate[15]}}, coordinate, 2'b00};
   endfunction
 
-  function automatic word_t row_word(input logic [8*24-1:0] bus, input logic [2:0] row);
-    return bus[24*row +: 24];
+  function automatic word_t lane_word(input logic [4*24-1:0] bus, input logic [1:0] lane);
+    case (lane)
+      2'd0: return bus[23:0];
+      2'd1: return bus[47:24];
+      2'd2: return bus[71:48];
+      default: return bus[95:72];
+    endcase
   endfunction
 
   // Schedule counters. The next position is kept in registers of its own,
@@ -306,8 +312,8 @@ module furlong_hypothesis_engine
     for (int m = 0; m < 4; m++) begin
       entry = {lane_row[m][2], 1'(m >> 1)};
       case (lane_source_a[m])
-        SOURCE_FACTOR: solve_multiplicand[m] = factor[{lane_row[m][2], 2'(m)}];
-        SOURCE_STORE: solve_multiplicand[m] = row_word(slot2, {lane_row[m][2], 2'(m)});
+        SOURCE_FACTOR: solve_multiplicand[m] = (lane_row[m][2] ^ tick[0]) ? lane_word(factor_half[0], 2'(m)) : lane_word(~factor_half[1], 2'(m));
+        SOURCE_STORE: solve_multiplicand[m] = lane_row[m][2] ? lane_word(half_slot5, 2'(m)) : lane_word(half_slot4, 2'(m));
         SOURCE_SAMPLE_X: solve_multiplicand[m] = previous_x[entry];
         default: solve_multiplicand[m] = previous_y[entry];
       endcase
@@ -320,18 +326,15 @@ module furlong_hypothesis_engine
     end
   end
 
-  // Operand registers
+  // Operand registers. Inlier loads come only while the solver is idle, so
+  // the two sources are ORed.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (inlier_load_multiplicand[m]) begin
-        multiplicand[m] <= inlier_multiplicands[24*m +: 24];
-      end else if (lane_load[m]) begin
-        multiplicand[m] <= solve_multiplicand[m];
+      if (inlier_load_multiplicand[m] || lane_load[m]) begin
+        multiplicand[m] <= (inlier_multiplicands[24*m +: 24] & {24{inlier_load_multiplicand[m]}}) | (solve_multiplicand[m] & {24{lane_load[m]}});
       end
-      if (inlier_load_multiplier[m]) begin
-        multiplier[m] <= inlier_multipliers[24*m +: 24];
-      end else if (lane_load[m]) begin
-        multiplier[m] <= solve_multiplier[m];
+      if (inlier_load_multiplier[m] || lane_load[m]) begin
+        multiplier[m] <= (inlier_multipliers[24*m +: 24] & {24{inlier_load_multiplier[m]}}) | (solve_multiplier[m] & {24{lane_load[m]}});
       end
     end
   end
@@ -372,6 +375,7 @@ module furlong_hypothesis_engine
     end
     update_zero[0] <= {4{lane_zero}};
     update_zero[1] <= update_zero[0];
+    update_zero[2] <= update_zero[1];
     pivot_write_row[0] <= lane_pivot;
     for (int s = 1; s < 3; s++) begin
       for (int m = 0; m < 4; m++) begin
@@ -381,13 +385,15 @@ module furlong_hypothesis_engine
     end
   end
 
-  // Row updates. A row's old value sits in slot 8 one cycle before the
-  // product, in both halves of a column, and is registered there.
+  // Row updates. A row's old value is read in the product cycle, when it
+  // sits in half slot 15 in both halves of a column. Only the partner of a
+  // lower pivot row is read from the upper half in an odd cycle, when it has
+  // moved on to half slot 14.
   for (genvar m = 0; m < 4; m++) begin : g_update
-    always_ff @(posedge clk) begin
-      if (update_valid[1][m]) begin
-        update_base[m] <= update_zero[1][m] ? '0 : row_word(slot8, {update_row[1][m][2], 2'(m)});
-      end
+    always_comb begin
+      logic partner;
+      partner = !update_row[2][m][2] && tick[0];
+      update_base[m] = (lane_word(half_slot14, 2'(m)) & {24{!update_zero[2][m] && partner}}) | (lane_word(half_slot15, 2'(m)) & {24{!update_zero[2][m] && !partner}});
     end
 
     furlong_solver_update u_update (
@@ -421,11 +427,14 @@ module furlong_hypothesis_engine
     end
   end
 
-  // Store writes
+  // Store writes. Loads, pivot writes and row updates never meet on one row
+  // in one cycle, so their data are simply ORed.
   always_comb begin
     logic even;
     logic [1:0] entry;
     word_t load_value;
+    logic pivot_hit;
+    logic update_hit;
     for (int i = 0; i < 8; i++) begin
       even = !i[0];
       entry = 2'(i >> 1);
@@ -438,50 +447,49 @@ module furlong_hypothesis_engine
         4'd5: load_value = even ? '0 : ONE;
         default: load_value = even ? current_x[entry] : current_y[entry];
       endcase
-      if (load_now) begin
-        write_enable[i] = 1'b1;
-        write_data[24*i +: 24] = load_value;
-      end else if (pivot_write_valid[2] && pivot_write_row[2] == 3'(i)) begin
-        write_enable[i] = 1'b1;
-        write_data[24*i +: 24] = normalized_late;
-      end else begin
-        write_enable[i] = update_valid[2][i % 4] && (update_row[2][i % 4] == 3'(i));
-        write_data[24*i +: 24] = update_result[i % 4];
-      end
+      pivot_hit = pivot_write_valid[2] && pivot_write_row[2] == 3'(i);
+      update_hit = update_valid[2][i % 4] && (update_row[2][i % 4] == 3'(i));
+      write_enable[i] = load_now || pivot_hit || update_hit;
+      write_data[24*i +: 24] = (load_value & {24{load_now}}) | (normalized_late & {24{pivot_hit}}) | (update_result[i % 4] & {24{update_hit}});
     end
   end
 
-  // The ring turns on even ticks, so a column returns to the same slot every
-  // 18 cycles, two cycles earlier in each window. That matches a step that
-  // handles one column fewer than the step before, so every read and write
-  // uses a fixed slot. The ring stops once the last column lands in slot 7,
-  // where the coefficients are read out.
-  assign rotate = solving && !tick[0] && !(window == 4'(LAST_WINDOW) && tick >= 5'(COEFFICIENT_TICK));
-
+  // A column moves one column slot every two cycles and returns to the same
+  // slot every 18 cycles, two cycles earlier in each window. That matches a
+  // step that handles one column fewer than the step before, so every read
+  // and write uses a fixed slot. Column slot s holds its upper half in half
+  // slot 2s in odd cycles and in 2s-1 in even cycles, and its lower half one
+  // half slot higher.
   furlong_matrix_store u_store (
     .clk(clk),
-    .rotate(rotate),
+    .odd_cycle(tick[0]),
     .write_enable(write_enable),
     .write_data(write_data),
-    .slot0(slot0),
-    .slot2(slot2),
-    .slot7(slot7),
-    .slot8(slot8)
+    .half_slot0(half_slot0),
+    .half_slot4(half_slot4),
+    .half_slot5(half_slot5),
+    .half_slot13(half_slot13),
+    .half_slot14(half_slot14),
+    .half_slot15(half_slot15)
   );
 
-  // Factor column of the coming step
+  // Factor column of the coming step. Its halves swap places every cycle,
+  // with the upper half in factor half 0 in odd cycles from tick 3 on, so only
+  // half 1 needs a load path. Both halves are taken from half slot 0 at ticks
+  // 1 and 2. Half 1 holds the complement, as in the store.
   always_ff @(posedge clk) begin
-    if (solving && window != 4'd0 && tick == 5'd1) begin
-      for (int i = 0; i < 8; i++) begin
-        factor[i] <= row_word(slot0, 3'(i));
-      end
+    factor_half[0] <= ~factor_half[1];
+    if (solving && window != 4'd0 && (tick == 5'd1 || tick == 5'd2)) begin
+      factor_half[1] <= ~half_slot0;
+    end else begin
+      factor_half[1] <= ~factor_half[0];
     end
   end
 
-  // Pivot search and reciprocal
+  // Pivot search and reciprocal, from column slot 7 in an even cycle
   furlong_matrix_pivot u_pivot (
     .clk(clk),
-    .column(slot7),
+    .column({half_slot14, half_slot13}),
     .eligible(~used),
     .rank({rank[7], rank[6], rank[5], rank[4], rank[3], rank[2], rank[1], rank[0]}),
     .pivot_row(pivot_row),
@@ -539,10 +547,20 @@ module furlong_hypothesis_engine
     end
   end
 
-  // Coefficients in logical order
+  // Coefficients in logical order. The last column passes half slot 13 with
+  // its upper half at the coefficient tick and its lower half one cycle later.
+  // The row is picked by an AND-OR of decoded lanes, which maps to fewer
+  // cells than a multiplexer tree here.
   always_ff @(posedge clk) begin
-    if (solving && window == 4'(LAST_WINDOW) && tick >= 5'(COEFFICIENT_TICK) && tick <= 5'(DONE_TICK)) begin
-      coefficient[tick[2:0]] <= degenerate ? '0 : row_word(slot7, pivot_history[tick[2:0]]);
+    word_t picked;
+    for (int k = 0; k < 8; k++) begin
+      picked = '0;
+      for (int l = 0; l < 4; l++) begin
+        picked = picked | (lane_word(half_slot13, 2'(l)) & {24{pivot_history[k][1:0] == 2'(l) && !degenerate}});
+      end
+      if (solving && window == 4'(LAST_WINDOW) && tick[4:1] == 4'(COEFFICIENT_TICK / 2) && tick[0] == pivot_history[k][2]) begin
+        coefficient[k] <= picked;
+      end
     end
   end
 

@@ -113,7 +113,9 @@ module furlong_inlier_counter
     end
   end
 
-  // Operands for multipliers 0 and 1
+  // Operands for multipliers 0 and 1. Words are at least four cycles apart,
+  // so the flags behind one selection here and below never overlap, and the
+  // sources are ORed.
   always_comb begin
     load_multiplicand = 4'b0000;
     load_multiplier = 4'b0000;
@@ -126,28 +128,14 @@ module furlong_inlier_counter
     multiplicands[24 +: 24] = scale(corr_entry[31:16]);
     load_multiplier[0] = corr_valid | stage[0] | stage[1];
     load_multiplier[1] = corr_valid | stage[0] | stage[1];
-    if (stage[0]) begin
-      multipliers[0 +: 24] = h11;
-      multipliers[24 +: 24] = h12;
-    end else if (stage[1]) begin
-      multipliers[0 +: 24] = h21;
-      multipliers[24 +: 24] = h22;
-    end else begin
-      multipliers[0 +: 24] = h31;
-      multipliers[24 +: 24] = h32;
-    end
+    multipliers[0 +: 24] = (h11 & {24{stage[0]}}) | (h21 & {24{stage[1]}}) | (h31 & {24{corr_valid}});
+    multipliers[24 +: 24] = (h12 & {24{stage[0]}}) | (h22 & {24{stage[1]}}) | (h32 & {24{corr_valid}});
 
     // Multiplier 2
     load_multiplicand[2] = stage[3] | stage[4] | stage[5];
     load_multiplier[2] = stage[3];
     multipliers[48 +: 24] = weight;
-    if (stage[3]) begin
-      multiplicands[48 +: 24] = scale(current_x);
-    end else if (stage[4]) begin
-      multiplicands[48 +: 24] = scale(current_y_late);
-    end else begin
-      multiplicands[48 +: 24] = 24'({threshold, 2'b00});
-    end
+    multiplicands[48 +: 24] = (scale(current_x) & {24{stage[3]}}) | (scale(current_y_late) & {24{stage[4]}}) | (24'({threshold, 2'b00}) & {24{stage[5]}});
 
     // Multiplier 3
     load_multiplicand[3] = stage[7] | stage[8] | stage[9];
@@ -162,12 +150,8 @@ module furlong_inlier_counter
   assign term_y = {floor_y[25], floor_y};
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      offset <= ONE;
-    end else if (stage[2]) begin
-      offset <= h13;
-    end else if (stage[3]) begin
-      offset <= h23;
+    if (stage[1] | stage[2] | stage[3]) begin
+      offset <= (ONE & {24{stage[1]}}) | (h13 & {24{stage[2]}}) | (h23 & {24{stage[3]}});
     end
   end
 
@@ -191,12 +175,8 @@ module furlong_inlier_counter
 
   // Errors ex, ey and the scaled threshold tw
   always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      negated_subtrahend <= -25'(image_u);
-    end else if (stage[6]) begin
-      negated_subtrahend <= -25'(image_v);
-    end else if (stage[7]) begin
-      negated_subtrahend <= '0;
+    if (stage[5] | stage[6] | stage[7]) begin
+      negated_subtrahend <= -25'(signed'((image_u & {24{stage[5]}}) | (image_v & {24{stage[6]}})));
     end
   end
 

@@ -103,8 +103,36 @@ module furlong_solver_multiplier (
     carry_q <= tree_carry;
   end
 
-  // Final carry-propagate add
-  assign total = sum_q + carry_q;
+  // Final carry-propagate add. The flow maps a plain + to a Kogge-Stone
+  // adder, so the Brent-Kung prefix is written out here: the second stage has
+  // time for its deeper tree, and it needs fewer cells.
+  always_comb begin
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    logic [47:0] group_generate;
+    logic [47:0] group_propagate;
+    generate_bits = sum_q & carry_q;
+    propagate_bits = sum_q ^ carry_q;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 48; i++) begin
+        if ((i + 1) % (2 << level) == 0) begin
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
+          group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
+        end
+      end
+    end
+    for (int level = 4; level >= 0; level--) begin
+      for (int i = 0; i < 48; i++) begin
+        if ((i + 1) % (2 << level) == (1 << level) && i >= (2 << level)) begin
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
+          group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
+        end
+      end
+    end
+    total = propagate_bits ^ {group_generate[46:0], 1'b0};
+  end
 
   always_ff @(posedge clk) begin
     product <= $signed(total);
