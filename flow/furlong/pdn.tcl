@@ -1,0 +1,116 @@
+# furlong power grid: rails, straps to M7 and M9, M8 over the tiles' M6 pins
+
+source flow/furlong/settings.tcl
+set_thread_count $threads
+
+read_db $build_dir/2_floorplan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Each rail has an M9 strap every 50 um, where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts need 45 nm of space, more than pdngen leaves by default.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts need wider spacing than pdngen's default array.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# SRAMs: M4 pin straps under the core M5 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Tiles
+# Every M6 pin strap of a tile gets an M8 strap of its width right above it.
+# M7 straps across them carry the stacked vias, so that the vias stand only at
+# the crossings and M7 stays free between the straps for the pixel bus. The
+# strap pattern is read from the abstract, once for upright rows and once for
+# rows flipped about the x axis.
+set tile_master [$db findMaster furlong_tile]
+set tile_height [$tile_master getHeight]
+set straps {}
+foreach mterm [$tile_master getMTerms] {
+  set net [$mterm getSigType]
+  if {$net ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      lappend straps [list $net [$box yMin] [$box yMax]]
+    }
+  }
+}
+if {[llength $straps] < 4} {
+  error "furlong_tile has [llength $straps] M6 supply straps, too few for a grid"
+}
+
+# Stripe settings of a tile's M6 straps: first net, offset, width, spacing,
+# pitch. pdngen takes a macro grid's offset to the centre of the first strap.
+proc strap_pattern {straps} {
+  set straps [lsort -integer -index 1 $straps]
+  lassign [lindex $straps 0] first bottom top
+  set width [expr {$top - $bottom}]
+  set spacing [expr {[lindex $straps 1 1] - $top}]
+  set pitch [expr {[lindex $straps 2 1] - $bottom}]
+  set index 0
+  foreach strap $straps {
+    lassign $strap net low high
+    set pair [expr {$index / 2}]
+    set expected [expr {$bottom + $pair * $pitch + ($index % 2) * ($width + $spacing)}]
+    if {$high - $low != $width || $low != $expected || ($net eq $first) != ($index % 2 == 0)} {
+      error "furlong_tile M6 straps are not a regular pattern at [expr {$low / $::dbu}] um"
+    }
+    incr index
+  }
+  return [list [expr {$first eq "POWER" ? "POWER" : "GROUND"}] [expr {($bottom + $width / 2.0) / $::dbu}] \
+    [expr {double($width) / $::dbu}] [expr {double($spacing) / $::dbu}] [expr {double($pitch) / $::dbu}]]
+}
+
+set flipped {}
+foreach strap $straps {
+  lassign $strap net low high
+  lappend flipped [list $net [expr {$tile_height - $high}] [expr {$tile_height - $low}]]
+}
+
+foreach name {tiles_upright tiles_flipped} orients {{R0 MY} {MX R180}} pattern [list $straps $flipped] {
+  lassign [strap_pattern $pattern] first offset width spacing pitch
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells furlong_tile -orient $orients \
+    -grid_over_boundary
+  add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset 2.0
+  add_pdn_stripe -grid $name -layer M8 -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -starts_with $first
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid $name -layers {M7 M8}
+  # V8 cuts need wider spacing than pdngen's default array.
+  add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+}
+
+pdngen
+
+# Every supply net must reach its pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db $build_dir/2_pdn.odb
