@@ -77,9 +77,9 @@
       "+test=pixel +seed=4",
       "+test=case +case=sizes",
       "+test=stalls +case=sizes +seed=5",
-      "+test=case +case=streams",
-      "+test=stalls +case=streams +seed=6",
-      "+test=case +case=solver"
+      "+test=case +case=streams:ratio",
+      "+test=stalls +case=streams:winners +seed=6",
+      "+test=case +case=solver:winners"
     ],
     "timescale": "1ns/1ps"
   },
@@ -87,14 +87,16 @@
   "model": "model/furlong_model.py",
   "macros": [
     "fakeram7_256x256",
+    "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram_256x128"
+    "furlong_tile"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/furlong/config.mk",
+    "config": "flow/synth_top/config.mk",
     "sdc": [
-      "constraints/furlong_func.sdc"
+      "constraints/furlong_func.sdc",
+      "constraints/furlong_shift.sdc"
     ]
   },
   "goal": null,

@@ -59,7 +59,8 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset +seed=1",
-      "+test=case +case=solver"
+      "+test=case +case=solver:winners",
+      "+test=case +case=streams:ratio"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,7 @@
 """Bit-exact functional model of Furlong-ME (results, not cycles)."""
 
+from collections import Counter
+
 # Solver formats
 SOLVER_BITS = 24
 SOLVER_MIN = -(1 << (SOLVER_BITS - 1))
@@ -81,11 +83,35 @@ def reciprocal(v):
     return q, shift
 
 
-def solve_sample(entries):
-    """Gauss-Jordan solve of one four-entry sample; returns (degenerate, h)."""
+def tie_direction(x, s):
+    """"up" or "down" when rne(x, s) meets an exact half and rounds it to the even value, else None."""
+    if s > 0 and x - ((x >> s) << s) == 1 << (s - 1):
+        return "up" if (x >> s) & 1 else "down"
+    return None
+
+
+def note_saturation(events, step, row, value):
+    """Count a saturation, and whether the value was near the range (within twice its bounds) or far off."""
+    if events is not None and not SOLVER_MIN <= value <= SOLVER_MAX:
+        reach = "near" if 2 * SOLVER_MIN <= value <= 2 * SOLVER_MAX + 1 else "far"
+        events[("saturation", step, row, "high" if value > 0 else "low", reach)] += 1
+
+
+def solve_sample(entries, events=None, other_way=()):
+    """Gauss-Jordan solve of one four-entry sample; returns (degenerate, h).
+
+    When events is a Counter, it collects what the solve met: pivot swaps,
+    rounding ties and saturations, keyed by step and by the DLT row (the row
+    index before any swap, which is where the row stays in hardware). A tie
+    in a normalization is also noted by its place (column k, entry j) and
+    direction, and other_way lists such places (k, j) where the tie is to
+    round away from the even value instead, to see whether the result depends
+    on that rounding.
+    """
     global stage
     stage = "solve"
     matrix = dlt_matrix(entries)
+    rows = list(range(8))
 
     for k in range(8):
         # Pivot search
@@ -96,13 +122,25 @@ def solve_sample(entries):
         if abs(matrix[pivot][k]) < DEGENERATE_THRESHOLD:
             return True, [0] * 8
         matrix[k], matrix[pivot] = matrix[pivot], matrix[k]
+        rows[k], rows[pivot] = rows[pivot], rows[k]
+        if events is not None and pivot != k:
+            events[("swap", k)] += 1
 
         # Normalize
         v = matrix[k][k]
         q, shift = reciprocal(v)
         sign = 1 if v > 0 else -1
         for j in range(k + 1, 9):
-            matrix[k][j] = sat(rne(sign * matrix[k][j] * q, 6 + shift))
+            product = sign * matrix[k][j] * q
+            value = rne(product, 6 + shift)
+            direction = tie_direction(product, 6 + shift)
+            if direction and events is not None:
+                events[("tie", "normalize", rows[k], direction)] += 1
+                events[("tie place", k, j, direction)] += 1
+            if direction and (k, j) in other_way:
+                value += 1 if direction == "down" else -1
+            note_saturation(events, "normalize", rows[k], value)
+            matrix[k][j] = sat(value)
         matrix[k][k] = ONE
 
         # Eliminate
@@ -111,7 +149,12 @@ def solve_sample(entries):
                 continue
             factor = matrix[i][k]
             for j in range(k + 1, 9):
-                matrix[i][j] = sat(matrix[i][j] - rne(factor * matrix[k][j], 16))
+                product = factor * matrix[k][j]
+                direction = tie_direction(product, 16)
+                if direction and events is not None:
+                    events[("tie", "eliminate", rows[i], direction)] += 1
+                note_saturation(events, "eliminate", rows[i], matrix[i][j] - rne(product, 16))
+                matrix[i][j] = sat(matrix[i][j] - rne(product, 16))
             matrix[i][k] = 0
 
     return False, [matrix[i][8] for i in range(8)]
@@ -257,13 +300,14 @@ def draw_samples(seed, rounds, count, tiles=TILES):
 # RANSAC rounds
 
 class Hypothesis:
-    def __init__(self, round_index, tile, indices, degenerate, h, inliers):
+    def __init__(self, round_index, tile, indices, degenerate, h, inliers, events=None):
         self.round_index = round_index
         self.tile = tile
         self.indices = indices
         self.degenerate = degenerate
         self.h = h
         self.inliers = inliers
+        self.events = events if events is not None else Counter()
 
 
 def run_ransac(entries, rounds, seed, threshold):
@@ -273,9 +317,10 @@ def run_ransac(entries, rounds, seed, threshold):
     samples = draw_samples(seed, rounds, len(entries))
     for round_index, round_samples in enumerate(samples):
         for tile, indices in enumerate(round_samples):
-            degenerate, h = solve_sample([entries[d] for d in indices])
+            events = Counter()
+            degenerate, h = solve_sample([entries[d] for d in indices], events)
             inliers = 0 if degenerate else count_inliers(h, entries, threshold)
-            hypothesis = Hypothesis(round_index, tile, indices, degenerate, h, inliers)
+            hypothesis = Hypothesis(round_index, tile, indices, degenerate, h, inliers, events)
             hypotheses.append(hypothesis)
             if degenerate:
                 continue

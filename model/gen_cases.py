@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+from collections import Counter
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -120,11 +121,23 @@ def next_frame(rng, previous, h, count, outlier_fraction=0.15, flips=6, displace
 
 # Case files
 
+def register_frame(write):
+    """Frame before which a register write lands: (address, data) or (address, data, frame)."""
+    return write[2] if len(write) > 2 else 0
+
+
 def run_model(registers, beats):
     model = fm.FurlongModel()
-    for address, data in registers:
-        model.write_register(address, data)
-    model.beats(beats)
+    frame = 0
+    frame_start = True
+    for beat in beats:
+        if frame_start:
+            for write in registers:
+                if register_frame(write) == frame:
+                    model.write_register(write[0], write[1])
+        model.beat(*beat)
+        frame_start = beat[2]
+        frame += int(beat[2])
     return model
 
 
@@ -143,11 +156,14 @@ def write_case(name, registers, beats, notes=()):
     model = run_model(registers, beats)
     os.makedirs(CASE_DIR, exist_ok=True)
 
+    # A register line is {end, 5'b0, frame[9:0], 4'b0, address[11:0], data[31:0]}. Writes of frame 0 are
+    # made before the case starts, and the testbench makes the writes of frame k > 0 once frame k-1 has
+    # been taken for processing and before the first beat of frame k.
     with open(os.path.join(CASE_DIR, name + ".regs"), "w") as handle:
         handle.write(HEADER + "\n")
-        for address, data in registers:
-            handle.write("%012x\n" % ((address << 32) | data))
-        handle.write("%012x\n" % (1 << 47))
+        for write in registers:
+            handle.write("%016x\n" % ((register_frame(write) << 48) | (write[0] << 32) | write[1]))
+        handle.write("%016x\n" % (1 << 63))
 
     with open(os.path.join(CASE_DIR, name + ".beats"), "w") as handle:
         handle.write(HEADER + "\n")
@@ -451,6 +467,334 @@ def solver():
     return model
 
 
+# Ratio test boundary
+
+def pair_reference(rng, descriptor, distance):
+    """A descriptor exactly `distance` bits away from the given one."""
+    for bit in rng.sample(range(256), distance):
+        descriptor ^= 1 << bit
+    return descriptor
+
+
+def ratio_plan(rng):
+    """Query kinds (second-best odd over 2b, best on the odd reference, low popcount) for all 256 queries.
+
+    Every lane gets eight queries, one a pass, and among them every combination of the first two
+    flags, so that a distance one too high or one too low on either reference flips the ratio test
+    of at least one of its queries. Two queries of a lane have a popcount of 24, between b and 2b,
+    and an absent slot taken as present (data zero, distance 24) would become their second-best.
+    """
+    passes = fm.MAX_KEYPOINTS // 2 // fm.LANES
+    plan = [None] * (passes * fm.LANES)
+    for slot in range(fm.LANES):
+        low_passes = (slot % passes, (slot + passes // 2) % passes)
+        others = [(False, False), (False, False), (False, True), (False, True), (True, False), (True, True)]
+        rng.shuffle(others)
+        lows = [(True, False), (True, True)]
+        rng.shuffle(lows)
+        for pass_index in range(passes):
+            if pass_index in low_passes:
+                odd, best_odd = lows.pop()
+                low = True
+            else:
+                odd, best_odd = others.pop()
+                low = False
+            plan[pass_index * fm.LANES + slot] = (odd, best_odd, low)
+    return plan
+
+
+def ratio_flips(forward, slot, parity, delta):
+    """Queries of a lane whose ratio test at 128 flips when every distance to `parity` references moves by delta."""
+    flips = 0
+    for query in range(slot, len(forward), fm.LANES):
+        second, best, index = forward[query]
+        if (index & 1) == parity:
+            moved = (2 * (best + delta) < second)
+        else:
+            moved = (2 * best < second + delta)
+        if moved != (2 * best < second):
+            flips += 1
+    return flips
+
+
+def ratio_boundary():
+    rng = random.Random(0x5EED0007)
+    truth = homography(0.9, 1.006, -14.0, 9.0, 2.0e-6, -3.0e-6)
+    plan = ratio_plan(rng)
+    queries = len(plan)
+
+    # Query i has its best reference and its second-best in the pair 2i, 2i+1, and every other
+    # reference is a random descriptor, far above the pair.
+    current = []
+    references = [None] * (2 * queries)
+    designed = []
+    for query, (odd, best_odd, low) in enumerate(plan):
+        if low:
+            descriptor = sum(1 << bit for bit in rng.sample(range(256), 24))
+            best = rng.randint(13, 20)
+        else:
+            descriptor = rng.getrandbits(256)
+            best = rng.randint(3, 36)
+        second = 2 * best + int(odd)
+        x = rng.uniform(120, WIDTH - 120)
+        y = rng.uniform(120, HEIGHT - 120)
+        best_index = 2 * query + int(best_odd)
+        references[best_index] = (pair_reference(rng, descriptor, best), port(x), port(y))
+        references[best_index ^ 1] = (pair_reference(rng, descriptor, second), port(rng.uniform(0, WIDTH)),
+                                      port(rng.uniform(0, HEIGHT)))
+        u, v = apply(truth, x, y)
+        if rng.random() < 0.2:
+            u += rng.choice((-1, 1)) * rng.uniform(6, 40)
+        current.append((descriptor, port(u + rng.uniform(-0.5, 0.5)), port(v + rng.uniform(-0.5, 0.5))))
+        designed.append((second, best, best_index))
+
+    # The pair again with the bank roles swapped: an empty frame with desc_first moves the reference
+    # frame to bank 1, and that copy drops reference 511, so slot 511 is absent.
+    beats = []
+    beats += fm.frame_beats(references, first=True)
+    beats += fm.frame_beats(current)
+    beats += fm.frame_beats([], first=True)
+    beats += fm.frame_beats(references[:-1], first=True)
+    beats += fm.frame_beats(current)
+
+    registers = [(fm.REG_CONFIG, config(128, 1)), (fm.REG_THRESHOLD, 48), (fm.REG_SEED, 0x00BA5E11)]
+    model = write_case("ratio", registers, beats)
+    expect_statuses(model, ["FIRST", "ESTIMATE", "FIRST", "FIRST", "ESTIMATE"])
+
+    for number in (1, 4):
+        result = model.results[number]
+        for query in range(queries):
+            if number == 4 and query == queries - 1:
+                continue
+            if result.forward[query] != designed[query]:
+                raise SystemExit("ratio: frame %d query %d gives %s, planned %s" % (
+                    number, query, result.forward[query], designed[query]))
+        for slot in range(fm.LANES):
+            for parity in (0, 1):
+                for delta in (-1, 1):
+                    if ratio_flips(result.forward, slot, parity, delta) == 0:
+                        raise SystemExit("ratio: lane %d misses a distance error of %+d on parity %d" % (
+                            slot, delta, parity))
+        print("  frame %d: %d of %d queries pass the ratio test, every lane flips on +-1" % (
+            number, sum(1 for second, best, _ in result.forward if 2 * best < second), queries))
+    return model
+
+
+# Every tile wins
+
+# Rare solver events count more when a seed is chosen, and a tie whose rounding shows in the
+# result most of all. The place of a tie only serves to find out whether it shows.
+def event_weight(key):
+    if key[0] == "tie place":
+        return 0
+    if key[0] == "visible tie":
+        return 40
+    if key[:2] == ("tie", "normalize") or key[4:] == ("near",):
+        return 20
+    if key[0] == "saturation":
+        return 2
+    return 1
+
+
+def solve_events(sample):
+    """Degenerate flag, h and the events of a solve, with the normalization ties that show in h."""
+    events = Counter()
+    degenerate, h = fm.solve_sample(sample, events)
+    for key in list(events):
+        if key[0] == "tie place" and fm.solve_sample(sample, other_way={key[1:3]})[1] != h:
+            events[("visible tie", "normalize") + key[1:]] += 1
+    return degenerate, h, events
+
+
+def winner_search(entries, threshold, seeds, target, covered):
+    """The seed among `seeds` whose single round makes tile `target` the unique best. Among those,
+    the one whose winning solve meets the most solver events (pivot swaps, rounding ties,
+    saturations) that the tile has not yet met in this case is taken, rare kinds counting more.
+    Returns (seed, score, events) or None."""
+    solves = {}
+    counts = {}
+
+    def count(key):
+        if key not in counts:
+            degenerate, h = solves[key][:2] if key in solves else fm.solve_sample([entries[d] for d in key])
+            counts[key] = -1 if degenerate else fm.count_inliers(h, entries, threshold)
+        return counts[key]
+
+    chosen = None
+    for seed in seeds:
+        samples = [tuple(indices) for indices in fm.draw_samples(seed, 1, len(entries))[0]]
+        key = samples[target]
+        if key not in solves:
+            solves[key] = solve_events([entries[d] for d in key])
+        degenerate, _, events = solves[key]
+        score = (sum(event_weight(event) for event in set(events) - covered), len(events))
+        if degenerate or (chosen is not None and score <= chosen[1]):
+            continue
+        best = count(key)
+        if any(count(other) >= best for tile, other in enumerate(samples) if tile != target):
+            continue
+        chosen = (seed, score, events)
+    return chosen
+
+
+def plain_series(rng):
+    """Image points under a mild homography. Most move by up to 2 px in each frame, so pair errors
+    spread around the 3 px threshold, and some outliers move in x only or in y only."""
+    truth = homography(0.8, 1.004, 6.0, -4.0, 3.0e-6, -2.0e-6)
+    points = [(rng.getrandbits(256), rng.uniform(48, WIDTH - 48), rng.uniform(48, HEIGHT - 48)) for _ in range(30)]
+
+    def frame(number):
+        keypoints = []
+        for descriptor, x, y in points:
+            if number % 2:
+                x, y = apply(truth, x, y)
+            draw = rng.random()
+            if draw < 0.72:
+                angle = rng.uniform(0, 2 * math.pi)
+                radius = rng.uniform(0, 2.0)
+                x += radius * math.cos(angle)
+                y += radius * math.sin(angle)
+            elif draw < 0.82:
+                x += rng.choice((-1, 1)) * rng.uniform(4, 24)
+            elif draw < 0.92:
+                y += rng.choice((-1, 1)) * rng.uniform(4, 24)
+            else:
+                x += rng.uniform(-200, 200)
+                y += rng.uniform(-200, 200)
+            keypoints.append((flip_bits(rng, descriptor, 3), port(x), port(y)))
+        return keypoints
+    return frame
+
+
+def grid_series(rng):
+    """Points on a 2 px grid, seven of them at x = -2048 px in frame 0, which is the previous frame of
+    every pair. A pivot of -2^17 in Q8.16 gives exact halves when its row is normalized, and the
+    coarse grid gives exact halves in the eliminations."""
+    def snap(value):
+        return 2 * round(value / 2)
+
+    points = []
+    for index in range(30):
+        x = -2048 if index < 7 else snap(rng.uniform(-2000, 2000))
+        y = -2048 if 7 <= index < 10 else snap(rng.uniform(-2000, 1800))
+        points.append((rng.getrandbits(256), x, y))
+
+    def frame(number):
+        if number == 0:
+            return [(descriptor, port(x), port(y)) for descriptor, x, y in points]
+        keypoints = []
+        for descriptor, x, y in points:
+            x, y = snap(0.998 * x + 2), snap(0.003 * x + 1.01 * y + 6)
+            draw = rng.random()
+            if draw < 0.7:
+                x += rng.choice((-2, 0, 2))
+                y += rng.choice((-2, 0, 2))
+            elif draw < 0.8:
+                x += rng.choice((-1, 1)) * snap(rng.uniform(4, 24))
+            elif draw < 0.9:
+                y += rng.choice((-1, 1)) * snap(rng.uniform(4, 24))
+            else:
+                x += snap(rng.uniform(-200, 200))
+                y += snap(rng.uniform(-200, 200))
+            keypoints.append((flip_bits(rng, descriptor, 3), port(x), port(y)))
+        return keypoints
+    return frame
+
+
+def line_series(rng, spot=10, spread=0.5):
+    """Points within `spread` px of one line, `spot` of them on a single point of it. Every sample is
+    nearly degenerate, and the solves that pass the pivot threshold saturate in many rows, far past
+    the range with the spot and a narrow spread, and also just past it without the spot and with a
+    wider spread."""
+    points = [(rng.getrandbits(256), 700.0, 400.0) for _ in range(spot)]
+    for _ in range(30 - spot):
+        t = rng.uniform(-1200, 1200)
+        points.append((rng.getrandbits(256), 700 + t, 400 + 0.5 * t + rng.uniform(-spread, spread)))
+
+    def frame(number):
+        keypoints = []
+        for position, (descriptor, x, y) in enumerate(points):
+            if number % 2:
+                x, y = x + 5, y - 3
+            if position >= spot:
+                x += rng.uniform(-0.5, 0.5)
+                y += rng.uniform(-0.5, 0.5)
+            keypoints.append((flip_bits(rng, descriptor, 3), port(x), port(y)))
+        return keypoints
+    return frame
+
+
+def winners():
+    rng = random.Random(0x5EED0008)
+    threshold = 48
+    registers = [(fm.REG_CONFIG, config(204, 1)), (fm.REG_THRESHOLD, threshold)]
+    beats = []
+    targets = []
+    covered = [set() for _ in range(fm.TILES)]
+    # A series either runs on from frame to frame or sends its frame 0 again, with desc_first, ahead
+    # of every frame. Each frame takes the best of a few noise draws.
+    plan = ((plain_series, {}, 1, 1, False), (grid_series, {}, 3, 4, True), (line_series, {}, 1, 1, False),
+            (line_series, {"spot": 0, "spread": 1.0}, 2, 6, False))
+    for series, options, repeats, draws, again in plan:
+        make_frame = series(rng, **options)
+        base = make_frame(0)
+        rng.shuffle(base)
+        previous = base
+        for position in range(repeats * fm.TILES):
+            if position == 0 or again:
+                previous = base
+                beats += fm.frame_beats(base, first=True)
+                targets.append(None)
+            tile = position % fm.TILES
+            chosen = None
+            for attempt in range(20):
+                current = make_frame(position + 1)
+                current += random_keypoints(rng, 2)
+                rng.shuffle(current)
+                probe = fm.FurlongModel()
+                probe.send_frame(previous, first=True)
+                entries = probe.send_frame(current).entries
+                found = winner_search(entries, threshold, [rng.getrandbits(32) for _ in range(1500)],
+                                      tile, covered[tile])
+                if found is not None and (chosen is None or found[1] > chosen[1][1]):
+                    chosen = (current, found)
+                if chosen is not None and attempt + 1 >= draws:
+                    break
+            if chosen is None:
+                raise SystemExit("winners: no seed makes tile %d the unique best" % tile)
+            current, (seed, _, events) = chosen
+            registers.append((fm.REG_SEED, seed, len(targets)))
+            beats += fm.frame_beats(current)
+            targets.append(tile)
+            previous = current
+            covered[tile] |= set(events)
+
+    model = write_case("winners", registers, beats)
+    for result, tile in zip(model.results, targets):
+        if tile is None:
+            if result.status != fm.STATUS_FIRST:
+                raise SystemExit("winners: frame %d should be FIRST" % result.number)
+            continue
+        others = [hypothesis.inliers for hypothesis in result.hypotheses
+                  if hypothesis.tile != tile and not hypothesis.degenerate]
+        if result.status != fm.STATUS_ESTIMATE or result.best.tile != tile or any(
+                count >= result.best.inliers for count in others):
+            raise SystemExit("winners: tile %d is not the unique best of frame %d" % (tile, result.number))
+
+    # Events met by each tile's winning solves
+    print("  tile  swaps  ties n/e  visible  saturations n/e")
+    for tile in range(fm.TILES):
+        keys = covered[tile]
+        print("  %4d  %5d  %4d/%-4d %7d  %6d/%d" % (
+            tile, sum(1 for key in keys if key[0] == "swap"),
+            sum(1 for key in keys if key[:2] == ("tie", "normalize")),
+            sum(1 for key in keys if key[:2] == ("tie", "eliminate")),
+            sum(1 for key in keys if key[0] == "visible tie"),
+            sum(1 for key in keys if key[:2] == ("saturation", "normalize")),
+            sum(1 for key in keys if key[:2] == ("saturation", "eliminate"))))
+    return model
+
+
 # Short sequences for resets
 
 def small_sequence(seed, truth):
@@ -485,12 +829,44 @@ def small_b(small_registers):
     return model
 
 
+def restart():
+    """Played right after a core reset: a frame without desc_first meets two empty banks, and then
+    a pair whose single round tile 0 wins alone."""
+    rng = random.Random(0x5EED0009)
+    truth = homography(0.4, 1.002, 3.0, -2.5, 1.0e-6, 0.0)
+    threshold = 40
+    lone = random_keypoints(rng, 6)
+    previous = random_keypoints(rng, 40)
+    for attempt in range(20):
+        current = next_frame(rng, previous, truth, 40, displaced_fraction=0.15)
+        probe = fm.FurlongModel()
+        probe.send_frame(previous, first=True)
+        entries = probe.send_frame(current).entries
+        found = winner_search(entries, threshold, [rng.getrandbits(32) for _ in range(1500)], 0, set())
+        if found is not None:
+            seed = found[0]
+            break
+    else:
+        raise SystemExit("restart: no seed makes tile 0 the unique best")
+
+    registers = [(fm.REG_CONFIG, config(204, 1)), (fm.REG_THRESHOLD, threshold), (fm.REG_SEED, seed)]
+    beats = fm.frame_beats(lone) + fm.frame_beats(previous, first=True) + fm.frame_beats(current)
+    model = write_case("restart", registers, beats)
+    expect_statuses(model, ["FEW_KEYPOINTS", "FIRST", "ESTIMATE"])
+    if model.results[2].best.tile != 0:
+        raise SystemExit("restart: tile 0 should win frame 2")
+    return model
+
+
 def main():
     workload()
     sizes()
     streams()
     solver()
     small_b(small())
+    restart()
+    ratio_boundary()
+    winners()
 
 
 if __name__ == "__main__":

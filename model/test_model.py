@@ -6,6 +6,7 @@ import os
 import random
 import sys
 import traceback
+from collections import Counter
 from fractions import Fraction
 
 sys.dont_write_bytecode = True
@@ -164,6 +165,41 @@ def test_one_point_sample_is_degenerate():
     entry = fm.make_entry(10240, 5760, 10300, 5700)
     degenerate, h = fm.solve_sample([entry] * 4)
     assert degenerate and h == [0] * 8
+
+
+def test_solve_events():
+    # Collecting events leaves the solution as it is
+    rng = random.Random(8)
+    for _ in range(300):
+        entries = [fm.make_entry(*(rng.randint(-32768, 32767) for _ in range(4))) for _ in range(4)]
+        assert fm.solve_sample(entries, Counter()) == fm.solve_sample(entries)
+
+    # Column 0 pivots on the largest |X|, which sits in the last entry, so rows 0 and 6 swap
+    entries = [fm.make_entry(1600, 800, 1620, 790), fm.make_entry(8000, 1200, 8030, 1190),
+               fm.make_entry(4000, 12000, 4010, 12020), fm.make_entry(-32768, 4096, -32700, 4101)]
+    events = Counter()
+    degenerate, h = fm.solve_sample(entries, events)
+    assert not degenerate and events[("swap", 0)] == 1
+
+    # A pivot of -2^17 halves its row, so an odd entry meets an exact half. Rounding it the other
+    # way is the only change, and it moves the result by a few LSBs at most.
+    places = [key for key in events if key[0] == "tie place"]
+    ties = [key for key in events if key[:2] == ("tie", "normalize")]
+    assert places and sum(events[key] for key in places) == sum(events[key] for key in ties)
+    for key in places:
+        assert key[1] in (0, 3) and key[3] in ("up", "down")
+        other = fm.solve_sample(entries, other_way={key[1:3]})[1]
+        assert all(abs(a - b) <= 64 for a, b in zip(h, other)), (h, other)
+
+    # Points within a pixel of one line saturate, and the events match the saturation counter
+    line = [fm.make_entry(16 * (700 + t), 16 * (400 + t // 2) + dy, 16 * (705 + t), 16 * (397 + t // 2) - dy)
+            for t, dy in ((-900, 3), (-200, -5), (300, 4), (1000, -2))]
+    events = Counter()
+    before = fm.saturations["solve"]
+    fm.solve_sample(line, events)
+    counted = sum(count for key, count in events.items() if key[0] == "saturation")
+    assert counted > 0 and counted == fm.saturations["solve"] - before
+    assert all(key[3] in ("high", "low") and key[4] in ("near", "far") for key in events if key[0] == "saturation")
 
 
 def test_inlier_test_threshold():

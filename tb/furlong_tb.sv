@@ -30,8 +30,8 @@ module furlong_tb;
 
   // Case files
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_WORDS = 1024;
-  localparam int MAX_REGS = 64;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_REGS = 128;
   localparam int MAX_FRAMES = MAX_WORDS / 10 + 2;
 
   // Minimum reset lengths
@@ -163,7 +163,7 @@ module furlong_tb;
 
   // Loaded case
   string       case_name = "";
-  logic [47:0]  case_regs [MAX_REGS];
+  logic [63:0]  case_regs [MAX_REGS];
   logic [303:0] case_beats [MAX_BEATS];
   logic [35:0]  case_words [MAX_WORDS];
   int case_reg_count = 0;
@@ -172,6 +172,8 @@ module furlong_tb;
   int case_frames = 0;
   int case_rounds = 4;
   int case_keypoints [MAX_FRAMES];
+  int case_frame_start [MAX_FRAMES];
+  int case_first_stop = 0;
 
   // Descriptor source
   int source_next = 0;
@@ -369,14 +371,30 @@ module furlong_tb;
     return 1'b1;
   endfunction
 
+  // A register line holds {end, 5'b0, frame[9:0], 4'b0, address[11:0], data[31:0]}. The writes of
+  // frame 0 are made before the case starts, and those of frame k > 0 once frame k-1 has been taken
+  // for processing and before the first beat of frame k is offered.
+  function automatic int register_frame(input int index);
+    return int'(case_regs[index][57:48]);
+  endfunction
+
+  function automatic logic frame_has_writes(input int frame);
+    for (int i = 0; i < case_reg_count; i++) begin
+      if (register_frame(i) == frame) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic load_case(input string name);
     string base;
     int keypoints;
-    logic [31:0] config_value;
+    int rounds;
 
     base = {"tests/cases/", name};
     for (int i = 0; i < MAX_REGS; i++) begin
-      case_regs[i] = {1'b1, 47'd0};
+      case_regs[i] = {1'b1, 63'd0};
     end
     for (int i = 0; i < MAX_BEATS; i++) begin
       case_beats[i] = {1'b1, 303'd0};
@@ -394,7 +412,7 @@ module furlong_tb;
     $readmemh({base, ".expect"}, case_words);
 
     case_reg_count = 0;
-    while (case_reg_count < MAX_REGS && !case_regs[case_reg_count][47]) begin
+    while (case_reg_count < MAX_REGS && !case_regs[case_reg_count][63]) begin
       case_reg_count++;
     end
     case_beat_count = 0;
@@ -409,10 +427,14 @@ module furlong_tb;
       fail($sformatf("case %s: a list has no end marker", name));
     end
 
-    // Frames, keypoints per frame and rounds
+    // Frames, keypoints per frame and rounds. The frame budget takes the rounds that the case
+    // starts with, or more if a write ahead of a later frame asks for more.
     case_frames = 0;
     keypoints = 0;
     for (int i = 0; i < case_beat_count; i++) begin
+      if (keypoints == 0 && case_frames < MAX_FRAMES) begin
+        case_frame_start[case_frames] = i;
+      end
       if (!case_beats[i][290] && keypoints < 512) begin
         keypoints++;
       end
@@ -424,13 +446,25 @@ module furlong_tb;
         keypoints = 0;
       end
     end
-    config_value = CONFIG_DEFAULT;
+    case_rounds = rounds_of(CONFIG_DEFAULT);
     for (int i = 0; i < case_reg_count; i++) begin
       if (case_regs[i][43:32] == ADDRESS_CONFIG) begin
-        config_value = case_regs[i][31:0];
+        rounds = rounds_of(case_regs[i][31:0]);
+        if (register_frame(i) == 0 || rounds > case_rounds) begin
+          case_rounds = rounds;
+        end
+      end
+      if (register_frame(i) >= case_frames) begin
+        fail($sformatf("case %s: register write %0d is for frame %0d of %0d", name, i, register_frame(i),
+                       case_frames));
       end
     end
-    case_rounds = rounds_of(config_value);
+    case_first_stop = case_beat_count;
+    for (int frame = case_frames - 1; frame > 0; frame--) begin
+      if (frame < MAX_FRAMES && frame_has_writes(frame)) begin
+        case_first_stop = case_frame_start[frame];
+      end
+    end
 
     // The expected words must form one ten-word result a frame
     if (case_word_count != 10 * case_frames || case_frames > MAX_FRAMES) begin
@@ -887,13 +921,15 @@ module furlong_tb;
     register_write(ADDRESS_THRESHOLD, THRESHOLD_DEFAULT);
     register_write(ADDRESS_SEED, SEED_DEFAULT);
     for (int i = 0; i < case_reg_count; i++) begin
-      register_write(case_regs[i][43:32], case_regs[i][31:0]);
+      if (register_frame(i) == 0) begin
+        register_write(case_regs[i][43:32], case_regs[i][31:0]);
+      end
     end
   endtask
 
   // Source and sink pick up the loaded case at the next edge.
   task automatic case_start(input int gap, input int stall, input logic clear, input logic hold);
-    source_stop <= hold ? 1 : case_beat_count;
+    source_stop <= hold ? 1 : case_first_stop;
     source_gap_percent <= gap;
     source_restart_request <= source_restart_request + 1;
     sink_count <= case_word_count;
@@ -902,6 +938,28 @@ module furlong_tb;
     sink_timing <= (stall == 0);
     sink_clear <= clear;
     sink_restart_request <= sink_restart_request + 1;
+  endtask
+
+  // The source stops in front of every frame that has register writes of its own. Once the frame
+  // before it has been taken, which desc_ready shows by rising after that frame's last beat, the
+  // writes are made and the source moves on.
+  task automatic case_feed();
+    for (int frame = 1; frame < case_frames && frame < MAX_FRAMES; frame++) begin
+      if (frame_has_writes(frame)) begin
+        source_stop <= case_frame_start[frame];
+        core_wait(1);
+        while (source_frames < frame || !desc_ready) begin
+          core_wait(1);
+        end
+        for (int i = 0; i < case_reg_count; i++) begin
+          if (register_frame(i) == frame) begin
+            register_write(case_regs[i][43:32], case_regs[i][31:0]);
+          end
+        end
+        registers_settle();
+      end
+    end
+    source_stop <= case_beat_count;
   endtask
 
   task automatic case_wait();
@@ -936,6 +994,7 @@ module furlong_tb;
     core_wait(1);
     start = core_cycle;
     case_start(gap, stall, clear, 1'b0);
+    case_feed();
     case_wait();
     case_expect_status();
     $display("case %s: %0d words checked, %0d cycles (gaps %0d%%, stalls %0d%%)", name, sink_count,
@@ -1042,7 +1101,7 @@ module furlong_tb;
     if (full_case) begin
       case_registers();
       registers_settle();
-      source_stop <= case_beat_count;
+      case_feed();
       case_wait();
       case_expect_status();
       if (with_cfg) begin
@@ -1118,17 +1177,26 @@ module furlong_tb;
     end
   endtask
 
+  // +case names one case or several separated by colons, played in order without a reset between
   task automatic test_case(input logic stalls);
-    string name;
+    string list;
+    int start;
     int gap;
     int stall;
-    watchdog_cycles = 160000;
-    if (!$value$plusargs("case=%s", name)) begin
-      name = "sizes";
+    if (!$value$plusargs("case=%s", list)) begin
+      list = "sizes";
     end
-    gap = stalls ? 10 + random_below(50) : 0;
-    stall = stalls ? 10 + random_below(60) : 0;
-    run_case(name, gap, stall, 1'b1);
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ":") begin
+        load_case(list.substr(start, i - 1));
+        watchdog_cycles = core_cycle + 100000 + 4000 * case_frames;
+        gap = stalls ? 10 + random_below(50) : 0;
+        stall = stalls ? 10 + random_below(60) : 0;
+        run_case(list.substr(start, i - 1), gap, stall, start == 0);
+        start = i + 1;
+      end
+    end
   endtask
 
   task automatic test_registers();
@@ -1266,6 +1334,7 @@ module furlong_tb;
     longint duration;
     longint start;
     int moment;
+    int last_frame_cycles;
     int gap;
     int stall;
     watchdog_cycles = 150000;
@@ -1279,6 +1348,36 @@ module furlong_tb;
     case_wait();
     case_expect_status();
     duration = core_cycle - start;
+    last_frame_cycles = int'(result_edge[2] - frame_last_edge[2]);
+
+    // A core reset inside a frame that began with desc_first. Both banks hold zero keypoints after
+    // it, so the first frame of restart, sent without desc_first, must give FEW_KEYPOINTS.
+    if (core) begin
+      load_case("small");
+      case_registers();
+      registers_settle();
+      case_start(0, 0, 1'b0, 1'b0);
+      core_wait(2);
+      while (source_taken < 12) begin
+        core_wait(1);
+      end
+      core_reset_then_case("restart", cfg, 1'b1);
+
+      // Then small once more, with a core reset in the last hypothesis round of its last frame. That
+      // round takes about 370 cycles up to the result, and the first run gave the timing.
+      load_case("small");
+      case_registers();
+      registers_settle();
+      case_start(0, 0, 1'b0, 1'b0);
+      core_wait(2);
+      while (source_frames < 3) begin
+        core_wait(1);
+      end
+      core_wait(last_frame_cycles - 300);
+      $display("reset %0d cycles after the last beat of case small, %0d words out", last_frame_cycles - 300,
+               sink_index);
+      core_reset_then_case("restart", cfg, 1'b1);
+    end
 
     for (int round = 0; round < rounds; round++) begin
       load_case(names[(round + 1) % 2]);
