@@ -195,12 +195,12 @@ estimates.
 ==================================  ==========================================
 figure                              value
 ==================================  ==========================================
-cells (taps aside)                  30,968, of which 6,598 buffers
-cell area                           5,143 um2
-utilization of the band             45.3% (target 52%)
-setup at SS, worst slack            +34.8 ps, no failing endpoint
-setup between registers             +60.3 ps
-hold at SS, worst slack             +14.3 ps
+cells (taps aside)                  31,030, of which 6,660 buffers
+cell area                           5,149 um2
+utilization of the band             45.4% (target 52%)
+setup at SS, worst slack            +35.0 ps, no failing endpoint
+setup between registers             +75.1 ps
+hold at SS, worst slack             +14.1 ps
 slew, capacitance, fanout           no violation
 pixel bus                           202.3 to 284.4 um, stages of 41 by 17
 scan chains 64 to 67                2,252, 2,252, 2,252 and 86 flops
@@ -208,14 +208,15 @@ scan chains 64 to 67                2,252, 2,252, 2,252 and 86 flops
 
 The worst setup path is a ``pixel_out`` bit: stage 3, its inverter, the
 output buffer and four repeaters over the 244 um to the south edge. The worst
-path between registers runs from the stream source's bank select
-(``u_stream_source.data_bank``) through its buffer tree to the 512 bits of
-the stream word, because with the pairing by parity that select reaches both
-descriptor channels.
+path between registers is the tile reset pipeline's last stage
+(``u_reset_pipe.tile_reset_n[0]``) to the reset pin of tile 7 at the far
+corner of the north array. Synthesis merges the sixteen equal registers of
+that stage into one, which then drives every tile's reset. Keeping them apart
+would give this path its margin back.
 
 Three points are open. The band is 491 um wide instead of the planned 380 um,
 because the tile came out at 111 x 119 um instead of 83 x 89 um, so its
-utilization is 45.3% against the 52% target. The tile's result chain pins are
+utilization is 45.4% against the 52% target. The tile's result chain pins are
 on M6 while its stream pins are on M4, and a copy flipped about the x axis
 cannot have both on the routing tracks. Flipped, the M4 pins need the copy's
 y position to differ from the M6 pins' need by 8 nm modulo 16 nm, whatever

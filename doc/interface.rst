@@ -102,7 +102,8 @@ start once ``reg_ack`` is low. An access takes about ten ``cfg_clk``
 cycles, because request and acknowledge each cross two synchronizers.
 
 Registers live on ``core_clk``. Addresses are byte addresses, and only the
-addresses below exist. A read of any other address returns zero, and a write
+addresses below exist; an unaligned address such as 0x005 is not one of
+them. A read of any other address returns zero, and a write
 to it or to a read-only register is ignored. Unused bits read zero.
 
 =======  ============  ====  ==========  ===============================================
@@ -142,9 +143,13 @@ of its clock. Counting the clock's rising edges after the pin falls:
 The minimum lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4
 ``cfg_clk`` cycles for ``cfg_rst_n``. What a reset of one domain alone does
 is specified in ``plan.rst`` (Clocking and reset). A register access that is
-in progress when the core domain enters reset completes after the reset
-ends, against the reset values, so its read data is the reset value and its
-write lands on a freshly reset register. The pixel bus has no reset.
+in progress when the core domain enters reset, and whose acknowledge the
+``cfg_clk`` side has not yet seen, is repeated after the reset ends, against
+the reset values, so its read data is the reset value and its write lands on
+a freshly reset register. One whose acknowledge was already seen counts as
+done before the reset, which then clears its write. After a core reset the
+core side answers no request for 15 cycles, so that a stale acknowledge
+cannot meet new read data. The pixel bus has no reset.
 
 Pixel bus
 ---------

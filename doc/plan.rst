@@ -39,7 +39,8 @@ keypoint, or alone (upper half zero) when the frame ends on an even index.
 The frame's last beat carries ``desc_last``. A beat with ``desc_empty``
 carries no keypoint, and its only use is as the last beat of a frame, so an
 empty frame is one beat with both flags. ``desc_first`` on the first beat
-marks a frame that starts a stream. Frames are numbered from 0 after a core
+marks a frame that starts a stream. It is taken from the frame's first beat
+even when that beat is an empty beat without ``desc_last``. Frames are numbered from 0 after a core
 reset, in the order of their last beats, modulo 2^16.
 
 Frame processing
@@ -130,8 +131,12 @@ Then:
 References stream in increasing index, so equal distances keep the lower
 reference index, and the second-best may equal the best.
 
-The last word of a pass is flagged. At it, each lane moves its shadow query
-into its active query and returns its result on the result chain. The top
+The last word of a pass is flagged. At it, each lane moves its shadow query,
+with that word's own field slice already merged in, into its active query,
+returns its result on the result chain and starts the next pass from 511, 511
+and 0. The last query word also moves the shadow query in, but gives no
+result. A query word loads lane ``l`` of tile ``t`` when its tag equals
+``s/2``. The top
 writes results for ``q < n`` into the direction's result SRAM: word ``q/2``
 holds query ``2w`` in bits 26:0 and query ``2w+1`` in bits 58:32, each as
 second-best (26:18), best (17:9) and index (8:0). The SRAM has no write
@@ -306,8 +311,9 @@ A result word is a 10-bit header and 32 data bits. The header holds valid
 ``{5'b0, second, best, index}`` as data. A hypothesis result is nine words:
 index 0 carries the count (9:0) and the degenerate flag (10), indices 1 to
 8 the coefficients ``h11`` to ``h32``. A tile forwards words from upstream
-first and inserts its own in free slots, so words of one tile stay in
-order, while words of different tiles may interleave.
+first and inserts its own in free slots, its lanes' words ahead of its
+hypothesis words, so words of one tile stay in order, while words of
+different tiles may interleave.
 
 The top starts the correspondence stream ``SOLVE_CYCLES`` (furlong_pkg)
 after the last sample word. Every word takes the same time through a chain,
@@ -357,3 +363,57 @@ through a core reset.
 
 Clock gates (ICGx1 behind the wrapper ``furlong_clock_gate``, test enable on
 ``scan_en``) switch off each idle query lane and the idle hypothesis engine.
+
+Floorplan
+---------
+
+The sizes below come from the placement runs recorded in ``runs/`` (commit
+7733c49 and later) and are re-derived by the flow scripts from each netlist.
+The top's floorplan is detailed in ``floorplan.rst`` and the tile's stages in
+``flow.rst``.
+
+Tile
+~~~~
+
+The tile synthesizes to 47,208 cells. With scan flops its cells take
+6,791 um2, the port buffers 89 um2, and we allow 6% for the clock tree, hold
+repair on the chain inputs and routing repair, which makes 7,293 um2. At 58%
+that asks for a core of 12,574 um2. Keeping the plan's aspect ratio of 1.07
+gives a core of 108.3 x 116.1 um and, with a 1.08 um margin for the pins, a
+tile of 110.5 x 118.3 um. The placed tile fills 54.1% of its core, which
+leaves the allowance for the tree and repair.
+
+The stream enters on the west edge and leaves on the east edge at the same
+heights, and the result chain runs the other way, all on M4. Clock, reset,
+tile index and scan pins are on M5 at the south edge. The power grid ends in
+M6 straps 0.288 um wide at a 5.4 um pitch, which are the tile's power pins.
+
+Top
+~~~
+
+Four tile columns, three 6 um channels and two 15 um strips make the die
+about 491 um wide. Four tile rows, two channels, the 90.5 um band (the 84 um
+SRAMs and 3 um above and below) and an edge row make it about 578 um tall, a
+ratio of 1.18. The band holds 15,385 um2 of SRAM and about 5,100 um2 of the
+top's cells in 44,400 um2, which is about 46%. That misses the 52% target
+because the band is as wide as the tile arrays, which grew with the tile.
+
+Pixel bus
+~~~~~~~~~
+
+The pixel stages sit in a column at the band's centre: stage 1 at its north
+edge, stage 2 in the middle and stage 3 at its south edge. An outer segment
+runs over two tile rows and a channel, about 243 um of M7. The port budget of
+500 ps and the 30 ps uncertainty leave 470 ps for the pin, the segment, a
+buffer and the flop's setup, or the flop's clock-to-output, a buffer and the
+segment. The placed top meets this with 35 ps to spare on ``pixel_out``.
+
+Chain hops between tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile port is registered on both sides, and neighbours' pins face each
+other across a 6 um channel. Each tile's SDC gives its stream and result
+ports 700 ps outside the tile, so each side keeps 270 ps of the 970 ps that
+the uncertainty leaves, and the hop's wire takes the rest. The chain inputs'
+minimum input delay is 25 ps, below the fastest clock-to-output of 52 ps at
+FF, so hold on a hop is repaired inside the tile.

@@ -2,7 +2,7 @@
 
 TOP := $(BUILD)/furlong
 TOP_STAGE := flow/furlong/settings.tcl constraints/furlong_func.sdc
-TOP_VIEWS := FURLONG_NETLIST=$(TOP)/1_synth.v FURLONG_TILE_LEF=$(TILE)/furlong_tile.lef \
+TOP_VIEWS := BUILD_DIR=$(TOP) FURLONG_NETLIST=$(TOP)/1_synth.v FURLONG_TILE_LEF=$(TILE)/furlong_tile.lef \
   FURLONG_TILE_LIB_SS=$(TILE)/furlong_tile_ss.lib
 
 .PHONY: floorplan-top pdn-top place-top check-floorplan early-top top clean-top

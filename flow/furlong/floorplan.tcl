@@ -218,9 +218,10 @@ set die_width 0
 foreach {first inner outer} {0 MY R0 8 R180 MX} {
   set x $strip
   for {set column 0} {$column < 4} {incr column} {
+    set right 0
     foreach orient [list $inner $outer] step [list [expr {$first + 3 - $column}] [expr {$first + 4 + $column}]] {
       set location($step) [concat [on_track $tile_master $orient $x [dict get $row_y $orient]] $orient]
-      set right [expr {[lindex $location($step) 0] + $tile_width}]
+      set right [expr {max($right, [lindex $location($step) 0] + $tile_width)}]
     }
     set x [snap_up [expr {$right + $channel}] $site_width]
   }

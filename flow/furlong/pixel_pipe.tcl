@@ -1,10 +1,4 @@
 # furlong pixel pipe: its pins on free M7 tracks and its three stages under them
-#
-# The bus crosses the tile arrays on M7, where no horizontal layer is free, so
-# each bit must run straight from its pin to its stage flops. Its pins take
-# the M7 tracks that no power strap covers over the tiles, two tracks apart,
-# and each stage places bit i under pin i. Before the power grid exists every
-# track is free.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -116,8 +110,11 @@ foreach input [pixel_bits in] output [pixel_bits out] {
 }
 
 # Free M7 tracks
-# A power strap on M7 outside the band blocks its tracks, with a track's
-# width and spacing on each side. In the band the bus can step aside.
+# The bus crosses the tile arrays on M7, where no horizontal layer is free, so
+# each bit must run straight from its pin to its flops. A power strap on M7
+# outside the band therefore blocks its tracks, with a wire's width and
+# spacing on each side. In the band the bus can step aside. Before the power
+# grid exists every track is free.
 set layer [[ord::get_db_tech] findLayer $io_ver_layer]
 set grid [$block findTrackGrid $layer]
 lassign [$grid getGridPatternX 0] origin count step

@@ -103,7 +103,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+# Repair buffers on long wires can land over a macro, far from a free row,
+# so they may move up to 100 um to a legal site.
+detailed_placement -max_displacement {100 100}
 
 # Setup repair
 # A margin of 30 ps keeps the long pixel segments clear of the wiring that
@@ -111,7 +113,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,9 +1,8 @@
 # furlong scan chains of the top's own flops, stitched by location
-#
+
 # Chains 64 to 66 take the core_clk flops and chain 67 the cfg_clk flops, so
 # that no chain mixes clocks. Chains 0 to 63 run through the tiles and are
 # wired in the RTL. SDFH has only QN, so the data inverts at every flop.
-
 set core_chains {64 65 66}
 set cfg_chains {67}
 

@@ -3,6 +3,9 @@
 # Run
 set threads 8
 set build_dir build/furlong
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -58,9 +58,10 @@ source flow/furlong_tile/pdn.tcl
 
 # Pins
 # Stream and result pins sit on the west and east edges, each bit at the same
-# height on both, so that a tile meets its mirrored neighbour pin for pin. The
-# stream uses M4 over the whole core height. The result chain uses M6 on the
-# tracks left free by the M6 power straps.
+# height on both, so that a tile meets its mirrored neighbour pin for pin. All
+# of them use M4, because a tile flipped about the x axis keeps only one
+# horizontal layer's pins on the routing tracks. The stream goes west to
+# east, and the result chain east to west above it.
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
@@ -83,53 +84,20 @@ proc place_edge_pair {west east layer length heights} {
   }
 }
 
-# Stream, M4, spread evenly over the core height
-set stream_in [concat [bits stream_in_header] [bits stream_in_data] [bits stream_in_query]]
-set stream_out [concat [bits stream_out_header] [bits stream_out_data] [bits stream_out_query]]
+set west [concat [bits stream_in_header] [bits stream_in_data] [bits stream_in_query] \
+  [bits result_out_header] [bits result_out_data]]
+set east [concat [bits stream_out_header] [bits stream_out_data] [bits stream_out_query] \
+  [bits result_in_header] [bits result_in_data]]
 set m4_pitch 0.048
 set m4_offset 0.012
 set first [expr {int(ceil(($core_bottom - $m4_offset) / $m4_pitch))}]
 set tracks [expr {int(($core_top - $m4_offset) / $m4_pitch) - $first}]
-set step [expr {double($tracks) / [llength $stream_in]}]
+set step [expr {double($tracks) / [llength $west]}]
 set heights {}
-for {set i 0} {$i < [llength $stream_in]} {incr i} {
+for {set i 0} {$i < [llength $west]} {incr i} {
   lappend heights [expr {$m4_offset + ($first + int(($i + 0.5) * $step)) * $m4_pitch}]
 }
-place_edge_pair $stream_in $stream_out M4 0.24 $heights
-
-# Result chain, M6, on tracks at least 0.2 um clear of the power straps
-set straps {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-        lappend straps [list [expr {[$box yMin] / double($dbu) - 0.2}] [expr {[$box yMax] / double($dbu) + 0.2}]]
-      }
-    }
-  }
-}
-set m6_pitch 0.064
-set m6_offset 0.016
-set free {}
-for {set y [expr {$m6_offset + ceil(($core_bottom - $m6_offset) / $m6_pitch) * $m6_pitch}]} {$y < $core_top} {set y [expr {$y + $m6_pitch}]} {
-  set clear 1
-  foreach strap $straps {
-    if {$y > [lindex $strap 0] && $y < [lindex $strap 1]} {
-      set clear 0
-    }
-  }
-  if {$clear} {
-    lappend free $y
-  }
-}
-set result_out [concat [bits result_out_header] [bits result_out_data]]
-set result_in [concat [bits result_in_header] [bits result_in_data]]
-set step [expr {double([llength $free]) / [llength $result_out]}]
-set heights {}
-for {set i 0} {$i < [llength $result_out]} {incr i} {
-  lappend heights [lindex $free [expr {int(($i + 0.5) * $step)}]]
-}
-place_edge_pair $result_out $result_in M6 0.24 $heights
+place_edge_pair $west $east M4 0.24 $heights
 
 # Clock, reset, tile index and scan on the south edge, M5, around the centre
 # with the clock in the middle

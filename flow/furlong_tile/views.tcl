@@ -16,7 +16,7 @@ read_sdc flow/furlong_tile/flow.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-set suffix [dict get {slow ss fast ff} $corner]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
 write_timing_model -library_name furlong_tile_$suffix $build/furlong_tile_$suffix.lib
 
 if {$corner eq "slow"} {
