@@ -60,7 +60,7 @@ TILE_COMMON := flow/common/asap7.tcl $(TILE_SDC)
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
-views-tile: $(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_ff.lib
+views-tile: $(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_tt.lib $(TILE)/furlong_tile_ff.lib
 early-tile: $(BUILD)/signoff_early_tile/report.json
 tile: views-tile
 
@@ -113,10 +113,11 @@ $(TILE)/3_place.odb: $(TILE)/stamps/place
 $(TILE)/stamps/views: $(TILE)/3_place.odb flow/furlong_tile/views.tcl $(TILE_COMMON) FORCE
 	$(call stamp)
 
-$(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_ff.lib &: $(TILE)/stamps/views
+$(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_tt.lib $(TILE)/furlong_tile_ff.lib &: $(TILE)/stamps/views
 	BUILD_DIR=$(TILE) CORNER=slow $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/4_views_ss.log
+	BUILD_DIR=$(TILE) CORNER=typical $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/4_views_tt.log
 	BUILD_DIR=$(TILE) CORNER=fast $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/4_views_ff.log
-	@test -f $(TILE)/furlong_tile_ss.lib -a -f $(TILE)/furlong_tile_ff.lib -a -f $(TILE)/furlong_tile.lef
+	@test -f $(TILE)/furlong_tile_ss.lib -a -f $(TILE)/furlong_tile_tt.lib -a -f $(TILE)/furlong_tile_ff.lib -a -f $(TILE)/furlong_tile.lef
 
 $(TILE)/stamps/early: $(TILE)/3_place.odb signoff/furlong_tile.toml signoff/furlong_tile.limits.toml \
     constraints/furlong_tile_func.sdc constraints/furlong_tile_shift.sdc constraints/furlong_tile_common.sdc FORCE
@@ -152,5 +153,103 @@ clean-synth-top:
 # Sign-off of what is built so far: the tile's views and its early check, the
 # top's synthesis, and whatever flow/furlong.mk adds to SIGNOFF_TOP.
 signoff: views-tile early-tile synth-top $(SIGNOFF_TOP)
+
+# Continuous integration
+# make ci runs each step below as a make target of its own, logged to
+# build/ci/STEP.log. A failed step does not stop the ones after it, so that one
+# run shows every failure, and the summary ends with the counts.
+
+CI_DIR := $(BUILD)/ci
+CI_STEPS := lock signoff-top signoff-tile flow-tile check-placed test-checks \
+  early-tile synth-top early-top check-floorplan
+CHECK_PLACED = THREADS=$(THREADS) OPENROAD=$(OPENROAD) flow/common/check_placed.sh
+TILE_MODES := constraints/furlong_tile_func.sdc constraints/furlong_tile_shift.sdc
+TILE_PLACED := $(TILE)/3_1_place_gp.odb
+
+.PHONY: ci test-checks $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); lines=3; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); lines=40; \
+	  fi; \
+	  printf '%-4s  %-16s %5d s\n' $$result $$step $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/summary.txt; \
+	  tail -n $$lines $(CI_DIR)/$$step.log | sed 's/^/      /'; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Locked limits
+ci-lock:
+	signoff lock
+
+# Function of both levels
+ci-signoff-top:
+	$(TIMED) signoff run signoff/furlong.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/furlong
+
+ci-signoff-tile:
+	$(TIMED) signoff run signoff/furlong_tile.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/furlong_tile
+
+# The tile through global placement, and the checks of its database
+ci-flow-tile: $(TILE_PLACED)
+
+ci-check-placed: $(TILE_PLACED)
+	$(CHECK_PLACED) $(CI_DIR)/check_placed $(TILE_PLACED) $(TILE_MODES)
+
+ci-test-checks: test-checks
+
+# Each bad input must fail the check on exactly the listed checks.
+# $(call check_fails,NAME,DATABASE,SDC,FAILED CHECKS IN ALPHABETICAL ORDER)
+define check_fails
+@$(CHECK_PLACED) $(CI_DIR)/test_checks/$(1) $(2) $(3) > $(CI_DIR)/test_checks/$(1).log; code=$$?; \
+found=$$(sed -n 's/^FAIL  *\([a-z_]*\) .*/\1/p' $(CI_DIR)/test_checks/$(1).log | sort -u | xargs); \
+if [ $$code -ne 0 ] && [ "$$found" = "$(4)" ]; then \
+  echo "PASS  $(1): check_placed fails on $$found, as it must"; \
+else \
+  cat $(CI_DIR)/test_checks/$(1).log; \
+  echo "FAIL  $(1): check_placed exits with $$code, failing [$$found] instead of [$(4)]"; exit 1; \
+fi
+endef
+
+test-checks: $(TILE_PLACED)
+	@rm -rf $(CI_DIR)/test_checks && mkdir -p $(CI_DIR)/test_checks
+	CASE_DB=$(TILE_PLACED) CASE_OUT=$(CI_DIR)/test_checks/layout.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/check_placed_layout.tcl > $(CI_DIR)/test_checks/layout_case.log 2>&1
+	$(call check_fails,unmatched,$(TILE_PLACED),tests/cases/check_placed_unmatched.sdc,unmatched)
+	$(call check_fails,unconstrained,$(TILE_PLACED),tests/cases/check_placed_unconstrained.sdc,endpoints output_delay)
+	$(call check_fails,layout,$(CI_DIR)/test_checks/layout.odb,,macros supplies)
+
+# Early sign-off: the tile on its placed database, the top on its netlist
+ci-early-tile: $(TILE_PLACED)
+	$(TIMED) signoff run signoff/furlong_tile.toml -j $(THREADS) --early $(TILE_PLACED) --out $(CI_DIR)/early_tile
+
+# The top's netlist is read from flow/furlong.mk's copy without the black
+# box parameters on the tile instances, which OpenROAD cannot parse.
+TOP_NETLIST := $(BUILD)/furlong/1_synth.v
+
+ci-synth-top: $(TOP_NETLIST)
+
+ci-early-top: $(TOP_NETLIST)
+	$(TIMED) signoff run signoff/furlong.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
+
+# Floorplan targets of the placed tile, and the check's own failure test on
+# settings that break them
+ci-check-floorplan: $(TILE_PLACED)
+	FLOORPLAN_LEVEL=furlong_tile FLOORPLAN_DB=$(TILE_PLACED) FLOORPLAN_SETTINGS=flow/furlong_tile/config.mk \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	@FLOORPLAN_LEVEL=furlong_tile FLOORPLAN_DB=$(TILE_PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_bad.log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL  settings' $(CI_DIR)/check_floorplan_bad.log; then \
+	  echo "check_floorplan fails on tests/cases/floorplan_bad_settings.tcl, as it must"; \
+	else \
+	  cat $(CI_DIR)/check_floorplan_bad.log; \
+	  echo "check_floorplan exits with $$code on tests/cases/floorplan_bad_settings.tcl, where it must fail its settings"; exit 1; \
+	fi
 
 FORCE:

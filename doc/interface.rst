@@ -69,14 +69,14 @@ h21 h22 h23 h31 h32``, the inlier count, and the status word with
 ``homography_last``. Words leave one per cycle while ``homography_ready``
 is high. The status word is:
 
-========  ==============  =====================================================
-bits      field           value
-========  ==============  =====================================================
-3:0       code            status code below
-13:4      correspondences correspondence count, 0 when no matching ran
+========  ================  ===================================================
+bits      field             value
+========  ================  ===================================================
+3:0       code              status code below
+13:4      correspondences   correspondence count, 0 when no matching ran
 15:14     zero
-31:16     frame           frame number since the last core reset, modulo 2^16
-========  ==============  =====================================================
+31:16     frame             frame number since the last core reset, modulo 2^16
+========  ================  ===================================================
 
 ====  =============  ====================================================
 code  name           meaning

@@ -1,0 +1,107 @@
+# Furlong-ME
+
+Furlong-ME matches binary keypoint descriptors between consecutive video
+frames and estimates the homography between them by RANSAC, for the video
+stabilization path of the SoC. It is one block, `furlong`, on ASAP7 at
+1.0 GHz: sixteen copies of a hardened tile, `furlong_tile`, with two query
+lanes and a fixed-point hypothesis engine each, nine SRAM macros, and the
+top's own loader, correspondence builder, sampler and control. The pixel bus
+from the ISP to the encoder passes through the block in exactly three
+register stages.
+
+![Placed top level](runs/furlong_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
+[doc/design_review.rst](doc/design_review.rst). The flow is described in
+[doc/flow.rst](doc/flow.rst) and the top's floorplan in
+[doc/floorplan.rst](doc/floorplan.rst). The runs and their records are in
+[runs/](runs/index.rst).
+
+## Status
+
+The design is **not signed off**. The RTL is complete at full size and passes
+its testbench, and both levels are placed at 1.0 GHz. Clock trees, routing,
+GDS and the full sign-off runs have not been done yet.
+
+Figures come from commit 4ca8977 (placement, `runs/placement.rst`) and
+commit 369b4eb (bench and mutants); placement timing is at SS on ideal
+clocks, so it is an estimate until the routed sign-off.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core_clk at SS, tile | 1.0 GHz, WNS >= 0 | WNS 0, worst +33.8 ps (placed) | tile placement, 4ca8977 |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | WNS 0, worst +22.0 ps (placed) | top placement, 4ca8977 |
+| hold, tile at FF | >= 0 | +4.4 ps (placed, ideal clocks) | tile placement, 4ca8977 |
+| match_cycles | <= 4,200 | 4,155 | bench `test=workload`, 369b4eb |
+| round_cycles (512 correspondences) | <= 2,400 | 2,384 | bench `test=workload`, 369b4eb |
+| results bit-exact against the model | every word | 12 of 12 runs pass | `signoff --only bench`, 369b4eb |
+| mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | `signoff --only mutants`, 369b4eb |
+| tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized | synthesis, 7733c49 |
+| top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
+| utilization, tile | 58% | 54.1% placed, before tree and repair | 4ca8977 |
+| utilization, top band | 52% | 45.5% | 4ca8977, missed |
+| SLVT share | <= 28% | 3.6% tile, 3.5% top | 4ca8977 |
+| outline | about 1.2 tall by 1 wide | 491 x 578 um (1.18) | 4ca8977 |
+| pixel bus | exactly three stages | three stages, checked in every bench run | bench, 369b4eb |
+| static IR drop | 0.5% tile, 1.5% top | not run | |
+| DRC, LVS, routed timing, power | clean | not run | |
+
+
+## Closed and open
+
+Closed: the specification, interface and review table; the reference
+model and its cases; the whole RTL at full size with `QUERY_LANES` = 2; the
+self-checking bench (bench and mutant checks pass at the top, bench at the
+tile); constraints of both levels in both modes; synthesis, floorplan, power
+grid, scan stitching and placement of both levels at 1.0 GHz; the floorplan
+check and the placement checks of CI, each seen to fail on a bad input.
+
+Open, each listed in `signoff/pending` where `signoff` judges it:
+
+- Clock trees, routing, extraction, GDS, hand-off views after routing, and
+  every sign-off check that reads them. The flow ends at placement.
+- The tile is 47,208 cells against an estimate of 28,000, mostly in the
+  hypothesis engine (about 30,000 against 16,500). One query lane would come
+  nearer 28,000 but breaks the 4,200-cycle matching goal, so two are kept
+  (`runs/synthesis_cell_counts.rst`). The larger tile makes the die
+  491 x 578 um and leaves the top's band at 45.5% against 52%.
+- A trial global route of the top overflowed on pixel-bus nets over the
+  tiles; the routing stage must keep the bus on M7 there.
+- Synthesis merges the sixteen per-tile reset registers into one, which is
+  the top's worst register-to-register path so far.
+- Coverage (99.6% of lines, 99.3% of branches in an earlier run) is not yet
+  part of CI; it joins at RTL freeze.
+- Four of 30 and four of 20 mutants survive; `runs/mutants.rst` argues
+  each one equivalent, which no proof has confirmed.
+
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff lock`, the bench and mutant checks of both levels, the
+tile's flow through global placement with the placement checks, the early
+sign-off of both levels and the floorplan check. `make signoff` builds both
+levels as far as the flow goes today and runs the checks that exist.
+`python3 model/gen_cases.py` rewrites the bench's cases in `tests/cases/`
+from the reference model, and `python3 model/test_model.py` runs the
+model's own tests.
+
+The project needs these tools, as installed on the chip machine image:
+
+| tool | use |
+| --- | --- |
+| `signoff` (1.6d) | the project's sign-off: bench, coverage, mutants, equivalence, timing, layout, DRC and LVS; only `SIGNOFF PASS` is signed off |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform | synthesis |
+| OpenROAD | floorplan, power grid, placement and views |
+| Yosys with `read_slang` | synthesis and RTL reading |
+| Verilator 5 | the bench, through `signoff` |
+| Python 3.11 | the reference model and the case generator (standard library only) |
+| KLayout | the layout pictures in `runs/` |
+
+The build folder `build/` is created by the Makefile. Every stage depends on
+a stamp that hashes its inputs, so a stage is redone when their content
+changes.
