@@ -364,6 +364,18 @@ through a core reset.
 Clock gates (ICGx1 behind the wrapper ``furlong_clock_gate``, test enable on
 ``scan_en``) switch off each idle query lane and the idle hypothesis engine.
 
+Power
+-----
+
+The static IR drop is 2% per rail in all, shared as 0.5% inside a tile and
+1.5% at the top, because the drops of the two levels add. The top's grid is
+fed at the SoC's bump sites, 50 um apart for each rail on the M9 straps. For
+the drop analysis the SRAMs draw 3.0 mW per 256x256, 1.8 mW per 256x128 and
+1.2 mW per 256x64. The tiles draw most of the current, through M8 and M9 into
+their M6 straps, so the top's analysis takes each tile's power from the
+tile's own workload run and applies it to all sixteen instances at their M6
+supply pins. A top analysis without that power is not a result.
+
 Floorplan
 ---------
 
