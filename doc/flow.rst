@@ -240,3 +240,22 @@ through about 25 levels of compare logic to the write enables of the matrix
 store. The stages take about 2 minutes for synthesis, 6 minutes for global
 placement and 1 minute for repair and detailed placement on 8 threads. Repeated runs with the
 same inputs give identical databases.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command. It runs the lock comparison, the bench and
+mutant checks of the top and the bench of the tile, the tile's flow through
+global placement, ``flow/common/check_placed.sh`` on that database (in each
+mode: unconstrained endpoints, constraints that match nothing, macros
+placed and fixed inside the core without overlap, and every supply pin on
+VDD or VSS), ``make test-checks``, which requires that check to fail on the
+bad inputs in ``tests/cases/check_placed_*``, the early sign-off of both
+levels, and the floorplan check with its own bad-input test. Each step logs
+to ``build/ci/STEP.log``, and a failed step does not stop the others. A run
+on a clean clone takes about 24 minutes, twelve of them in the mutant check.
+
+The placement check has been run on the placed top outside CI. It passes its
+25 macros, the supplies and shift mode, but in func mode it counts the 64
+tile ``scan_in`` pins and four chain heads as unconstrained, because the
+func SDC cuts ``scan_in*`` with a false path. That is open.
