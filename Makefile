@@ -150,9 +150,13 @@ clean-synth-top:
 # The top's own stages
 -include flow/furlong.mk
 
+# The project's own sign-off scripts
+-include flow/sim_checks.mk
+-include flow/sta_checks.mk
+
 # Sign-off of what is built so far: the tile's views and its early check, the
 # top's synthesis, and whatever flow/furlong.mk adds to SIGNOFF_TOP.
-signoff: views-tile early-tile synth-top $(SIGNOFF_TOP)
+signoff: views-tile early-tile synth-top $(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_CHECKS)
 
 # Continuous integration
 # make ci runs each step below as a make target of its own, logged to
