@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
 
-.PHONY: all synth-tile synth-tile-modules floorplan-tile place-tile views-tile early-tile tile synth-top signoff clean-tile clean-synth-top FORCE
+.PHONY: all synth-tile synth-tile-modules floorplan-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile views-tile signoff-tile early-tile tile synth-top signoff clean-tile clean-synth-top FORCE
 all: tile synth-top
 
 # Content stamps
@@ -60,7 +60,14 @@ TILE_COMMON := flow/common/asap7.tcl $(TILE_SDC)
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
-views-tile: $(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_tt.lib $(TILE)/furlong_tile_ff.lib
+cts-tile: $(TILE)/4_cts.odb
+grt-tile: $(TILE)/5_1_grt.odb
+route-tile: $(TILE)/5_2_route.odb
+eco-tile: $(TILE)/5_3_eco.odb
+final-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds
+signoff-tile: $(BUILD)/signoff_tile/report.json
+views-tile: $(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_tt.lib $(TILE)/furlong_tile_ff.lib \
+  $(TILE)/6_final.v $(TILE)/6_final.spef
 early-tile: $(BUILD)/signoff_early_tile/report.json
 tile: views-tile
 
@@ -109,15 +116,88 @@ $(TILE)/3_place.odb: $(TILE)/stamps/place
 	BUILD_DIR=$(TILE) $(RUN_OPENROAD) flow/furlong_tile/place.tcl 2>&1 | tee $(TILE)/logs/3_place.log
 	@test -f $@
 
-# One session a corner, so that each view gets its own corner's clock-to-output
-$(TILE)/stamps/views: $(TILE)/3_place.odb flow/furlong_tile/views.tcl $(TILE_COMMON) FORCE
+$(TILE)/stamps/cts: $(TILE)/3_place.odb flow/furlong_tile/cts.tcl flow/common/clock_insertion.tcl $(TILE_COMMON) FORCE
+	$(call stamp)
+
+$(TILE)/4_cts.odb: $(TILE)/stamps/cts
+	BUILD_DIR=$(TILE) $(RUN_OPENROAD) flow/furlong_tile/cts.tcl 2>&1 | tee $(TILE)/logs/4_cts.log
+	@test -f $@
+
+$(TILE)/stamps/grt: $(TILE)/4_cts.odb flow/furlong_tile/grt.tcl flow/common/clock_insertion.tcl $(TILE_COMMON) FORCE
+	$(call stamp)
+
+$(TILE)/5_1_grt.odb: $(TILE)/stamps/grt
+	BUILD_DIR=$(TILE) $(RUN_OPENROAD) flow/furlong_tile/grt.tcl 2>&1 | tee $(TILE)/logs/5_1_grt.log
+	@test -f $@
+
+$(TILE)/stamps/route: $(TILE)/5_1_grt.odb flow/furlong_tile/route.tcl flow/common/asap7.tcl FORCE
+	$(call stamp)
+
+$(TILE)/5_2_route.odb: $(TILE)/stamps/route
+	BUILD_DIR=$(TILE) $(RUN_OPENROAD) flow/furlong_tile/route.tcl 2>&1 | tee $(TILE)/logs/5_2_route.log
+	@test -f $@
+
+# ECO on the routed tile, only with TILE_ECO=1; the finish then starts from it
+TILE_ECO ?= 0
+TILE_ROUTED := $(if $(filter 1,$(TILE_ECO)),$(TILE)/5_3_eco.odb,$(TILE)/5_2_route.odb)
+
+$(TILE)/stamps/eco: $(TILE)/5_2_route.odb flow/furlong_tile/eco.tcl flow/common/clock_insertion.tcl $(TILE_COMMON) FORCE
+	$(call stamp)
+
+$(TILE)/5_3_eco.odb: $(TILE)/stamps/eco
+	BUILD_DIR=$(TILE) $(RUN_OPENROAD) flow/furlong_tile/eco.tcl 2>&1 | tee $(TILE)/logs/5_3_eco.log
+	@test -f $@
+
+$(TILE)/stamps/final: $(TILE_ROUTED) flow/furlong_tile/final.tcl flow/common/clock_insertion.tcl $(TILE_COMMON) FORCE
+	$(call stamp,$(TILE_ROUTED))
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/stamps/final
+	BUILD_DIR=$(TILE) ROUTED_DB=$(TILE_ROUTED) $(RUN_OPENROAD) flow/furlong_tile/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log
+	@test -f $(TILE)/6_final.odb -a -f $(TILE)/6_final.def -a -f $(TILE)/6_final.v -a -f $(TILE)/6_final.spef
+
+# GDS by KLayout from the DEF and the cells' GDS. The .lyt is generated under
+# the build folder, since its LEF paths count from the DEF's folder.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TILE_KLAYOUT := $(TILE)/klayout
+TILE_CELL_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TILE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE)/stamps/gds: $(TILE)/6_final.def FORCE
+	$(call stamp,$(TILE_CELL_LEFS) $(TILE_CELL_GDS))
+
+$(TILE)/6_final.gds: $(TILE)/stamps/gds
+	@mkdir -p $(TILE_KLAYOUT)
+	cp $(ASAP7)/lef/asap7_tech_1x_201209.lef $(TILE_KLAYOUT)/tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(TILE_KLAYOUT)/furlong_tile.lyt --lef-files $(TILE_KLAYOUT)/tech.lef $(TILE_CELL_LEFS) \
+	  --reference-dir $(TILE)
+	$(TIMED) klayout -zz -rd design_name=furlong_tile -rd in_def=$(TILE)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TILE_KLAYOUT)/furlong_tile.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/6_gds.log
+	@test -f $@
+
+# Views from the final database and its parasitics, one session a corner, so
+# that each view gets its own corner's clock-to-output
+$(TILE)/stamps/views: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/furlong_tile/views.tcl $(TILE_COMMON) FORCE
 	$(call stamp)
 
 $(TILE)/furlong_tile.lef $(TILE)/furlong_tile_ss.lib $(TILE)/furlong_tile_tt.lib $(TILE)/furlong_tile_ff.lib &: $(TILE)/stamps/views
-	BUILD_DIR=$(TILE) CORNER=slow $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/4_views_ss.log
-	BUILD_DIR=$(TILE) CORNER=typical $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/4_views_tt.log
-	BUILD_DIR=$(TILE) CORNER=fast $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/4_views_ff.log
+	BUILD_DIR=$(TILE) CORNER=slow $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/7_views_ss.log
+	BUILD_DIR=$(TILE) CORNER=typical $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/7_views_tt.log
+	BUILD_DIR=$(TILE) CORNER=fast $(RUN_OPENROAD) flow/furlong_tile/views.tcl 2>&1 | tee $(TILE)/logs/7_views_ff.log
 	@test -f $(TILE)/furlong_tile_ss.lib -a -f $(TILE)/furlong_tile_tt.lib -a -f $(TILE)/furlong_tile_ff.lib -a -f $(TILE)/furlong_tile.lef
+
+# Whole sign-off run of the routed tile
+$(TILE)/stamps/signoff: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/1_synth.v $(TILE_RTL) \
+    signoff/furlong_tile.toml signoff/furlong_tile.limits.toml designs/furlong_tile.json \
+    constraints/furlong_tile_func.sdc constraints/furlong_tile_shift.sdc constraints/furlong_tile_common.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/signoff_tile/report.json: $(TILE)/stamps/signoff
+	$(TIMED) signoff run signoff/furlong_tile.toml -j $(THREADS) --out $(BUILD)/signoff_tile
+
+SIGNOFF_TILE := views-tile $(BUILD)/signoff_tile/report.json
 
 $(TILE)/stamps/early: $(TILE)/3_place.odb signoff/furlong_tile.toml signoff/furlong_tile.limits.toml \
     constraints/furlong_tile_func.sdc constraints/furlong_tile_shift.sdc constraints/furlong_tile_common.sdc FORCE
@@ -194,10 +274,10 @@ ci-lock:
 
 # Function of both levels
 ci-signoff-top:
-	$(TIMED) signoff run signoff/furlong.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/furlong
+	$(TIMED) signoff run signoff/furlong.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/furlong
 
 ci-signoff-tile:
-	$(TIMED) signoff run signoff/furlong_tile.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/furlong_tile
+	$(TIMED) signoff run signoff/furlong_tile.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_DIR)/furlong_tile
 
 # The tile through global placement, and the checks of its database
 ci-flow-tile: $(TILE_PLACED)

@@ -4,6 +4,11 @@
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Clock slew
+# 60 ps keeps the flops' clock pins in the low-slew range of the
+# characterized tables.
+set_max_transition 60 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -18,8 +18,15 @@ target                      result                                            sc
 ``make floorplan-tile``     ``build/furlong_tile/2_floorplan.odb``            ``flow/furlong_tile/floorplan.tcl``
 ``make place-tile``         ``3_1_place_gp.odb``, ``3_2_place_scan.odb``,     ``place_global.tcl``, ``place_scan.tcl``,
                             ``3_place.odb``                                   ``place.tcl``
+``make cts-tile``           ``4_cts.odb``                                     ``cts.tcl``
+``make grt-tile``           ``5_1_grt.odb``                                   ``grt.tcl``
+``make route-tile``         ``5_2_route.odb``                                 ``route.tcl``
+``make eco-tile``           ``5_3_eco.odb`` (only with ``TILE_ECO=1``)        ``eco.tcl``
+``make final-tile``         ``6_final.odb``, ``.def``, ``.v``, ``.spef``,     ``final.tcl``, then KLayout
+                            ``6_final.gds``
 ``make views-tile``         ``furlong_tile.lef``, ``furlong_tile_ss.lib``,     ``flow/furlong_tile/views.tcl``
-                            ``furlong_tile_ff.lib``
+                            ``furlong_tile_tt.lib``, ``furlong_tile_ff.lib``
+``make signoff-tile``       ``build/signoff_tile/``                           ``signoff run`` (whole)
 ``make early-tile``         ``build/signoff_early_tile/``                     ``signoff run --early``
 ``make synth-top``          ``build/synth_top/1_synth.v``                     ``flow/synth_top/config.mk`` (ORFS)
 ``make signoff``            all of the above, and the top's own targets
@@ -145,6 +152,72 @@ driven at a target density of 0.65. After the stitch, ``repair_design`` and
 ``repair_timing -setup`` run at both corners, and detailed placement
 legalizes. Hold is left to the clock tree stage.
 
+Clock tree
+~~~~~~~~~~
+
+``cts.tcl`` builds a tree of LVT BUFx12 and BUFx8. The platform estimates
+clock wires at 51 ohm/um, while the tree runs on M4 to M6, so the stage sets
+the clock wire estimate to M5 (19 ohm/um). The three clock gates of the RTL
+(``engine_gate`` with 3,942 flops and the two ``lane_gate`` instances with
+866 each) hang from the root, and the builder balances their subtrees
+against the 1,214 free flops with a few delay buffers.
+
+Once the tree stands, the stage sets ``::clock_tree_built`` and reads the SDC
+again, which propagates the clock and moves every port budget to the mean
+clock arrival at the registers (``at_mean_arrival``). Setup is then repaired
+with a 10 ps margin and hold with a 10 ps margin, at both corners in one
+session. Hold repair sees the 25 ps minimum delay on the chain inputs and the
+shift paths, because the flow SDC leaves ``scan_en`` free. The chains cross
+between the gated and free branches, but the skew between them is small
+enough that hold buffers mend it, so no lockup latch is needed.
+
+``reports/4_cts_clock.rpt`` has the insertion delay at the flops (the
+midpoint of early and late arrival at each clock pin) for the top, which
+must land the tile's clock pin that much early.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and the clock on M4 to M6. M1 is only used to reach
+the cell pins, and nothing goes above M6, which holds the supply pins.
+``grt.tcl`` routes globally with an adjustment of 0.25 on every layer, then
+repairs slew, setup and hold on the routed parasitics, legalizes, and routes
+the changed nets again. The global route has no overflow, with M2 and M3
+at about 45% of their capacity and M5 and M6 below 12%, so the stock
+adjustment stands. ``route.tcl`` runs the detailed router on 8 threads.
+
+ASAP7's technology LEF has no antenna rules and the library has no diode, so
+``check_antennas`` finds nothing. Both routing stages still check, and
+repair with ``repair_antennas`` and another detailed route where a violation
+is found.
+
+Finish and GDS
+~~~~~~~~~~~~~~
+
+``final.tcl`` fills the rows with FILLER and FILLERxp5 (no decap cells,
+whose M1 can break spacing to the routed wires), connects the supplies and
+checks placement, the grid, antennas and open nets. It writes
+``6_final.odb``, ``6_final.def`` and the netlist ``6_final.v`` (without
+filler and taps) before it extracts parasitics, because extraction drops the
+router's patches. Extraction uses the platform's OpenRCX rules, which are
+the only set for ASAP7, so ``6_final.spef`` serves both corners. The stage
+ends with the timing reports on the extracted layout.
+
+KLayout streams ``6_final.gds`` from the DEF with the platform's ``def2stream.py``
+and the LVT and SLVT cell GDS. The ``.lyt`` is generated into
+``build/furlong_tile/klayout/`` at run time, because its LEF paths count from
+the DEF's folder and a GDS streamed with wrong paths loses its vias.
+
+ECO
+~~~
+
+``eco.tcl`` takes the routed tile, extracts it, and repairs slew, setup and
+hold on the extracted parasitics. Cells that the repair did not touch are
+locked while the new and resized cells are legalized. Every net whose pins
+changed or moved loses its wires, is routed globally again and then by the
+detailed router. It only runs with ``make final-tile TILE_ECO=1``, and the
+finish then starts from ``5_3_eco.odb`` instead of ``5_2_route.odb``.
+
 Tile constraints
 ----------------
 
@@ -171,7 +244,10 @@ The mode files hold no exception apart from the case analysis on ``scan_en``.
 The clock has 30 ps of setup and 8 ps of hold uncertainty, and cells and nets
 get derates of 0.95 early and 1.05 late. Inputs are driven by a BUFx2 (the
 clock by a BUFx4) and outputs drive 2 fF. Port delays count from the mean
-clock arrival at the tile's registers (``at_mean_arrival``).
+clock arrival at the tile's registers (``at_mean_arrival``). Every mode
+limits the slew on the clock path to 60 ps, which keeps the flops' clock
+pins in the low-slew range of the characterized tables, and the tree is
+built to meet it at SS.
 
 Every tile port is registered on both sides, and neighbouring tiles face each
 other across a 6 um channel. A chain hop therefore runs from a stage B
@@ -207,8 +283,10 @@ chain budget, so that every input has an arrival and no exception is needed.
 Views for the top
 -----------------
 
-``flow/furlong_tile/views.tcl`` writes the LEF abstract and one Liberty view
-for each corner, each in a session with only that corner loaded. With several
+``flow/furlong_tile/views.tcl`` reads the final database and its extracted
+parasitics and writes the LEF abstract and one Liberty view for each corner,
+each in a session with only that corner loaded. The netlist and SPEF for
+the top are ``6_final.v`` and ``6_final.spef``. With several
 corners loaded, ``write_timing_model`` gives every view the slow
 clock-to-output, which would hide hold misses at the top. The views are
 written from the flow's SDC without driving cells, because the model folds the
