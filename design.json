@@ -77,9 +77,9 @@
       "+test=pixel +seed=4",
       "+test=case +case=sizes",
       "+test=stalls +case=sizes +seed=5",
-      "+test=case +case=streams:ratio",
+      "+test=case +case=streams:ratio:groups",
       "+test=stalls +case=streams:winners +seed=6",
-      "+test=case +case=solver:winners"
+      "+test=case +case=solver:winners:tiny"
     ],
     "timescale": "1ns/1ps"
   },

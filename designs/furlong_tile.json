@@ -59,8 +59,8 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset +seed=1",
-      "+test=case +case=solver:winners",
-      "+test=case +case=streams:ratio"
+      "+test=case +case=solver:winners:tiny",
+      "+test=case +case=streams:ratio:groups"
     ],
     "timescale": "1ns/1ps"
   },

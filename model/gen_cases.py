@@ -795,6 +795,179 @@ def winners():
     return model
 
 
+# Whole popcount groups
+
+GROUP_BITS = 16
+GROUPS = fm.DESCRIPTOR_BITS // GROUP_BITS
+
+
+def group_mask(groups, extra_bit=None):
+    mask = 0
+    for group in groups:
+        mask |= ((1 << GROUP_BITS) - 1) << (GROUP_BITS * group)
+    if extra_bit is not None:
+        mask |= 1 << extra_bit
+    return mask
+
+
+def group_orders(rng):
+    """A shuffled order of the groups for every lane and parity."""
+    orders = []
+    for _ in range(fm.LANES):
+        parities = []
+        for _ in range(2):
+            order = list(range(GROUPS))
+            rng.shuffle(order)
+            parities.append(order)
+        orders.append(parities)
+    return orders
+
+
+def group_plan(rng, mode, orders):
+    """Per query: (best parity, best groups, second groups, extra bit) for 256 queries in 8 passes.
+
+    The lanes count bits in groups of 16, and a group in which every bit differs runs each group
+    counter through all its values. In mode "second" the best reference differs in two whole groups
+    and the second-best in four and one more bit (b = 32, s = 65), so every query passes the ratio
+    test at 128 and fails it when the second-best comes out low or the best high. Each lane gets
+    all sixteen groups on its second-best at both parities. In modes "best" and "best_rest" the
+    second-best differs in exactly four groups (s = 2b = 64), so every query fails the test and passes
+    it when the best comes out low. The two modes give each lane all sixteen groups on its best at
+    both parities, half each of the lane's order.
+    """
+    passes = fm.MAX_KEYPOINTS // 2 // fm.LANES
+    plan = [None] * (passes * fm.LANES)
+    for slot in range(fm.LANES):
+        items = []
+        for parity in (0, 1):
+            order = orders[slot][parity]
+            if mode == "second":
+                for part in range(4):
+                    second_groups = order[4 * part:4 * part + 4]
+                    best_groups = rng.sample(range(GROUPS), 2)
+                    outside = [group for group in range(GROUPS) if group not in second_groups]
+                    extra = GROUP_BITS * rng.choice(outside) + rng.randrange(GROUP_BITS)
+                    items.append((1 - parity, best_groups, second_groups, extra))
+            else:
+                pairs = [order[2 * k:2 * k + 2] for k in range(8)]
+                for best_groups in (pairs[:4] if mode == "best" else pairs[4:]):
+                    items.append((parity, best_groups, rng.sample(range(GROUPS), 4), None))
+        rng.shuffle(items)
+        for pass_index in range(passes):
+            plan[pass_index * fm.LANES + slot] = items[pass_index]
+    return plan
+
+
+def groups():
+    rng = random.Random(0x5EED000A)
+    truth = homography(-0.5, 1.003, 8.0, -5.0, -1.0e-6, 2.0e-6)
+    beats = []
+    designs = []
+    orders = group_orders(rng)
+    for mode in ("second", "best", "best_rest"):
+        plan = group_plan(rng, mode, orders)
+        current = []
+        references = [None] * (2 * len(plan))
+        designed = []
+        for query, (best_parity, best_groups, second_groups, extra) in enumerate(plan):
+            descriptor = rng.getrandbits(256)
+            x = rng.uniform(120, WIDTH - 120)
+            y = rng.uniform(120, HEIGHT - 120)
+            best_index = 2 * query + best_parity
+            references[best_index] = (descriptor ^ group_mask(best_groups), port(x), port(y))
+            references[best_index ^ 1] = (descriptor ^ group_mask(second_groups, extra),
+                                          port(rng.uniform(0, WIDTH)), port(rng.uniform(0, HEIGHT)))
+            u, v = apply(truth, x, y)
+            current.append((descriptor, port(u + rng.uniform(-0.5, 0.5)), port(v + rng.uniform(-0.5, 0.5))))
+            designed.append((GROUP_BITS * len(second_groups) + int(extra is not None), GROUP_BITS * len(best_groups),
+                             best_index))
+        beats += fm.frame_beats(references, first=True)
+        beats += fm.frame_beats(current)
+        designs.append(designed)
+
+    registers = [(fm.REG_CONFIG, config(128, 1)), (fm.REG_THRESHOLD, 48), (fm.REG_SEED, 0x6A09E667)]
+    model = write_case("groups", registers, beats)
+    expect_statuses(model, ["FIRST", "ESTIMATE", "FIRST", "FEW_MATCHES", "FIRST", "FEW_MATCHES"])
+    for number, designed, kept in ((1, designs[0], 256), (3, designs[1], 0), (5, designs[2], 0)):
+        result = model.results[number]
+        if result.forward != designed:
+            raise SystemExit("groups: frame %d does not give the planned distances" % number)
+        if len(result.entries) != kept:
+            raise SystemExit("groups: frame %d keeps %d correspondences, planned %d" % (
+                number, len(result.entries), kept))
+    return model
+
+
+# Near-zero homography
+
+def tiny_sample(rng):
+    """Four correspondences whose solve passes every pivot and gives eight coefficients below 16 in
+    magnitude: corners near +-1900 px in the previous frame, all moved to within a pixel of the
+    origin, which is an affine map with a scale of about 2^-13."""
+    while True:
+        corner = 32767 - rng.randrange(4000)
+        previous = [(sx * (corner - rng.randrange(3000)), sy * (corner - rng.randrange(3000)))
+                    for sx, sy in ((-1, -1), (1, -1), (-1, 1), (1, 1))]
+        spread = rng.choice((4, 6, 8, 10, 12))
+        current = [(rng.randint(-spread, spread), rng.randint(-spread, spread)) for _ in range(4)]
+        entries = [fm.make_entry(*(p + c)) for p, c in zip(previous, current)]
+        degenerate, h = fm.solve_sample(entries)
+        if not degenerate and max(abs(value) for value in h) < fm.DEGENERATE_THRESHOLD:
+            return previous, current, h
+
+
+def tiny():
+    """One pair whose only round tile 0 wins alone with a hypothesis of coefficients all below 16.
+    Its four sample points and three more keypoints sit within a pixel of the origin in the current
+    frame, and the other seventeen correspondences move at random. A pivot search that ran by mistake
+    over the solution column would find nothing above the threshold and mark the sample degenerate."""
+    rng = random.Random(0x5EED000B)
+    threshold = 48
+    count = 24
+    sample_previous, sample_current, sample_h = tiny_sample(rng)
+
+    for _ in range(4000):
+        seed = rng.getrandbits(32)
+        drawn = fm.draw_samples(seed, 1, count)[0][0]
+        previous = []
+        current = []
+        origin = set(rng.sample([i for i in range(count) if i not in drawn], 3))
+        for i in range(count):
+            descriptor = rng.getrandbits(256)
+            if i in drawn:
+                k = drawn.index(i)
+                previous.append((descriptor,) + sample_previous[k])
+                current.append((flip_bits(rng, descriptor, 3),) + sample_current[k])
+            elif i in origin:
+                previous.append((descriptor,) + random_keypoint(rng)[1:])
+                current.append((flip_bits(rng, descriptor, 3), rng.randint(-8, 8), rng.randint(-8, 8)))
+            else:
+                previous.append((descriptor,) + random_keypoint(rng)[1:])
+                current.append((flip_bits(rng, descriptor, 3),) + random_keypoint(rng)[1:])
+        rng.shuffle(previous)
+        registers = [(fm.REG_CONFIG, config(204, 1)), (fm.REG_THRESHOLD, threshold), (fm.REG_SEED, seed)]
+        probe = fm.FurlongModel()
+        for address, data in registers:
+            probe.write_register(address, data)
+        probe.send_frame(previous, first=True)
+        result = probe.send_frame(current)
+        if len(result.entries) != count or result.best is None or result.best.tile != 0:
+            continue
+        others = [hypothesis.inliers for hypothesis in result.hypotheses
+                  if hypothesis.tile != 0 and not hypothesis.degenerate]
+        if result.best.h == sample_h and all(inliers < result.best.inliers for inliers in others):
+            break
+    else:
+        raise SystemExit("tiny: no seed gives tile 0 the near-zero sample as the unique best")
+
+    beats = fm.frame_beats(previous, first=True) + fm.frame_beats(current)
+    model = write_case("tiny", registers, beats)
+    expect_statuses(model, ["FIRST", "ESTIMATE"])
+    best = model.results[1].best
+    print("  tile 0 wins with %d inliers, h = %s" % (best.inliers, best.h))
+    return model
+
+
 # Short sequences for resets
 
 def small_sequence(seed, truth):
@@ -867,6 +1040,8 @@ def main():
     restart()
     ratio_boundary()
     winners()
+    groups()
+    tiny()
 
 
 if __name__ == "__main__":
