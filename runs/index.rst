@@ -2,11 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C)
-with 5% derates and the specified uncertainty, on ideal clocks and placement
-parasitics, so every figure is an estimate until the routed sign-off. Hold is
-the worst hold slack, at FF for the tile and at SS for the top. Overflow and DRC count need global
-and detailed routing, which have not been run (``-``). Area is the placed
-cell area without taps.
+with 5% derates and the specified uncertainty. Placement rows use ideal
+clocks and placement parasitics, so they are estimates. The routed tile's row
+comes from its whole sign-off run on extracted parasitics. Hold is the worst
+hold slack, at FF for the tile and at SS for the top. A dash marks a stage
+that the run did not reach. Area is the cell area without taps and filler.
 
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 run                       commit     stage         WNS (ps)  TNS (ps)  worst     hold      ovfl   DRC          area
@@ -17,6 +17,7 @@ tile, smaller engine      7733c49    placement     0         0         +9.9     
 top, first placement      15c4300    placement     0         0         +35.0     +14.1     -      -            5,149
 tile, M4 pins             4ca8977    placement     0         0         +33.8     +4.4      -      -            6,802
 top, M4 tile pins         4ca8977    placement     0         0         +22.0     +15.0     -      -            5,172
+tile, first route         f26d0f3    GDS, signoff  0         0         +14.7     +5.8      0      0            7,168
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -28,6 +29,8 @@ Records:
   the mutant check start.
 * ``placement.rst``: the placed tile and top, their worst paths and the
   floorplan check.
+* ``furlong_tile_signoff.rst``: the first whole sign-off run of the routed
+  tile.
 
 Pictures: ``furlong_tile_place.png`` and ``furlong_place.png`` (cells
 coloured by unit where synthesis kept the name, other logic grey, macros
