@@ -89,24 +89,30 @@ First review
      - Port budgets count from the mean clock arrival at the top's
        registers, which stay within 30 ps of it.
      - Sign-off timing of ``pixel_out`` in func at SS, and the pixel bus's
-       three-cycle check.
+       three-cycle check. Not run yet, because the top is not routed.
    * - B2
      - Four 86.4 um columns left no room for the turn and entry strips.
      - serious
      - Tile about 83 x 89 um, two 15 um strips, die about 380 x 458 um.
      - The top's global route in the strips, and the floorplan check in CI.
+       The floorplan check passes the strips. The global route is not run
+       yet.
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
      - SRAM clock pins about 50 ps ahead of their registers.
      - Hold at FF on the SRAM pins after the tree, with the hold-buffer
-       count in the run record.
+       count in the run record. Not run yet.
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
      - minor
      - The tile's SDC gives chain inputs a hold margin of about 25 ps.
-     - Flat hold at FF across both levels on every chain hop.
+     - Flat hold at FF across both levels on every chain hop. In the
+       tile's whole sign-off run at f26d0f3, with the 25 ps margin, the
+       worst hold at SS is +7.5 ps at a chain input (``stream_in_data[259]``)
+       and the worst at FF is +5.8 ps inside the engine. The flat run is not
+       done yet.
 
 Second review
 -------------
