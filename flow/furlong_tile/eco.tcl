@@ -1,5 +1,5 @@
-# furlong_tile ECO on the routed tile: repair on extracted parasitics, then
-# reroute only the nets that the repair changed
+# furlong_tile ECO on the routed tile: repair on extracted parasitics, new
+# guides for the nets that the repair changed, and a detailed route
 #
 # Run with make TILE_ECO=1, which also makes the finish start from its
 # database.
@@ -69,8 +69,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # Reroute
-# Every net whose pins changed or moved loses its wires, and is routed again
-# from new guides.
+# Every net whose pins changed or moved is routed globally again. The
+# detailed router of this build routes every net from its guide again and
+# takes the wires already in the database as obstacles (a trial left a
+# million shorts), so all signal wires are removed first and the whole tile
+# is routed from the guides, which only the changed nets have changed.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -85,6 +88,13 @@ foreach net [$block getNets] {
 puts "ECO: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"

@@ -33,8 +33,10 @@ report_worst_slack -min -digits 1
 
 # Repair on routed parasitics
 # Each repair is followed by legalization and an incremental route of the
-# nets that it touched.
-repair_design
+# nets that it touched. Slew keeps a 30% margin, because the extracted slew
+# of the long high-fanout nets comes out up to 28% above the global route's
+# estimate (337 ps at FF against 263 ps, with a limit of 320 ps).
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
