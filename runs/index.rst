@@ -29,6 +29,9 @@ Records:
   the mutant check start.
 * ``placement.rst``: the placed tile and top, their worst paths and the
   floorplan check.
+* ``furlong_tile_route.rst``: the tile's clock tree, routing and the slew
+  misses, with the picture ``furlong_tile_route.png`` (routing layers M3 to
+  M6 from the GDS, made by ``flow/furlong_tile/layout_picture.py``).
 * ``furlong_tile_signoff.rst``: the first whole sign-off run of the routed
   tile.
 
