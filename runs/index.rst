@@ -34,6 +34,8 @@ Records:
   M6 from the GDS, made by ``flow/furlong_tile/layout_picture.py``).
 * ``furlong_tile_signoff.rst``: the first whole sign-off run of the routed
   tile.
+* ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
+  the netlists.
 
 Pictures: ``furlong_tile_place.png`` and ``furlong_place.png`` (cells
 coloured by unit where synthesis kept the name, other logic grey, macros

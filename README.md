@@ -72,9 +72,11 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   tile is to repair them), the power and IR runs, and the run record.
 - The top: clock tree, routing, extraction, GDS, views and every sign-off
   check that reads them. The flow ends at placement.
-- The project's own scripts for scan shift through every chain, the
-  four-state reset simulation, flat timing across both levels, the layout
-  targets and the pixel bus on the final netlist are not in the tree yet.
+- The scan shift, four-state reset and pixel bus checks (`make check-sim`,
+  `runs/sim_checks.rst`) pass on the tile's routed netlist and on the top's
+  netlist after the clock tree, but the top's final netlist does not exist
+  yet. Flat timing across both levels and the layout target script are not
+  in the tree yet.
 - The RTL is not frozen, because the top has not been routed.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
