@@ -75,8 +75,9 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - The scan shift, four-state reset and pixel bus checks (`make check-sim`,
   `runs/sim_checks.rst`) pass on the tile's routed netlist and on the top's
   netlist after the clock tree, but the top's final netlist does not exist
-  yet. Flat timing across both levels and the layout target script are not
-  in the tree yet.
+  yet. The flat timing and layout target checks (`flow/sta_checks.mk`) pass
+  on the routed tile; the top's tree, before routing, fails clock slew
+  (128 ps against 60) and skew (164 ps at SS).
 - The RTL is not frozen, because the top has not been routed.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
