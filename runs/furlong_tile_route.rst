@@ -73,7 +73,9 @@ first          clock tree    0         0         +14.8       +8.8      -       -
 first          global route  0         0         +6.0        +8.1      0       -      7,218     4 min
 first          detail route  -         -         -           -         -       0      7,218     38 min
 first          final (RCX)   0         0         +14.7       +5.8      -       0      7,218     2 min
-slew margin    global route  0         0         +6.0        +8.1      0       -      7,226     5 min
+slew margin    global route  0         0         +5.7        +8.1      0       -      7,228     5 min
+slew margin    detail route  -         -         -           -         -       0      7,228     38 min
+slew margin    final (RCX)   0         0         +18.7       +6.3      -       0      7,228     2 min
 =============  ============  ========  ========  ==========  ========  ======  =====  ========  ==========
 
 The first run's sign-off passed every check that it could judge except the
@@ -84,14 +86,19 @@ schedule counter ``engine.tick[0]`` to the matrix store
 (``engine.u_store.ring[13][50]``), and the worst hold path runs between
 neighbouring entries of the same store.
 
+The second route went from 15,145 violations after the first pass to 0 after
+the seventh, in 38 minutes (peak 17.0 GB). Its whole sign-off run read a
+worst slew of 288 ps at FF, setup +18.7 ps and hold +6.3 ps, and gave SIGNOFF
+PASS (``runs/furlong_tile_signoff.rst``). The views for the top come from
+this run.
+
 Failed or not checked
 ---------------------
 
-* ``power`` and ``ir`` did not run. Verilator was killed (signal 9) while it
-  built the gate-level bench, with the machine's 47 GB nearly used by the
-  run's parallel jobs and other work.
-* ``record`` needs a row in ``runs/signoff.csv`` from a run with
-  ``--record``.
+* In the first run ``power`` and ``ir`` did not run. Verilator was killed
+  (signal 9) while it built the gate-level bench, with the machine's 47 GB
+  nearly used by the run's parallel jobs and other work. Both pass on the
+  second routed tile.
 * ``eco.tcl`` was tried once on the first routed tile to mend the slew. It
   found and buffered the two nets, but the detailed router routed every net
   again from its guide with the old wires left in place, and had about a

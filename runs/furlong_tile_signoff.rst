@@ -1,5 +1,8 @@
-First whole sign-off run of the tile
-====================================
+Whole sign-off runs of the tile
+==============================
+
+The first run
+-------------
 
 ``make signoff-tile`` ran ``signoff run signoff/furlong_tile.toml -j 8 --out
 build/signoff_tile`` on the first routed tile of commit f26d0f3, with the
@@ -9,8 +12,8 @@ time (``streams_ratio_groups`` and ``solver_winners_tiny``). It took about
 design passed apart from the slew limit, and most of the failures were
 pending rows that no longer fail.
 
-Figures
--------
+Figures of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================  ===========================  ===========
 item                               measured                     limit
@@ -44,7 +47,7 @@ The tool's own lines for the failures::
   record run error runs/signoff.csv has no row for furlong_tile: run once with --record, and commit it
 
 Diagnosis
----------
+~~~~~~~~~
 
 The slew misses sit on one net of the engine, whose driver was sized for
 the placement estimate and loses 5% to the extracted wire. The flow's
@@ -58,3 +61,44 @@ sign-off run and two routing runs shared the machine's 48 GB. It is not a
 fault of the design and runs again alone.
 
 Not run here: the top, and the levels check, which needs a passing tile.
+
+The second run: SIGNOFF PASS
+----------------------------
+
+The tile was routed again from a global route that repairs slew with a 30%
+margin (``runs/furlong_tile_route.rst``), and finished, streamed and given
+new views. ``make signoff-tile`` (6 jobs, 26 minutes) then failed only on the
+pending rows of the first run, each with "nothing fails under the pending
+row", so the rows were removed and the run was repeated with ``--record``,
+which wrote the tile's row of ``runs/signoff.csv``::
+
+  SIGNOFF PASS furlong_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The power run had the machine's memory to itself this time, next to a
+4-thread placement of the top. The design and the bench were those of the
+commit that adds this record.
+
+=================================  ===========================  ===========================  ===========
+item                               first run                    second run                   limit
+=================================  ===========================  ===========================  ===========
+setup, func, SS                    +14.7 ps                     +18.7 ps                     >= 0
+hold, func, FF                     +5.8 ps                      +6.3 ps                      >= 0
+setup, shift, SS                   +4,809 ps                    +4,809 ps                    >= 0
+worst slew, FF                     337.6 ps (36 pins over)      288.2 ps                     320 ps
+clock latency, SS                  262 ps                       263 ps
+clock skew, SS                     45.3 ps                      44.9 ps
+port register skew, SS             8.9 ps                       8.9 ps                       50 ps
+clock slew, TT                     39.9 ps                      40.7 ps                      60 ps
+placed cells                       50,195                       50,234
+utilization                        57.4%                        57.5%                        58%
+router violations, DRC deck        0, 0                         0, 0
+LVS                                clean                        clean, 0 of 50,317 nets open
+power (workload, TT)               not run                      16.6 mW
+static IR drop, VDD and VSS        not run                      0.35%, 0.21%                 0.5%
+mutants, all and control           26 of 30, 16 of 20           26 of 30, 16 of 20           85%, 70%
+coverage, lines and branches       99.7%, 99.6%                 99.7%, 99.6%                 90%
+=================================  ===========================  ===========================  ===========
+
+The worst slew is now on ``_71589_/A`` at FF, 288 ps. The IR drop is against
+the tile's share of 0.5% of the 2% per rail.
+

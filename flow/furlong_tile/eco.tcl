@@ -52,7 +52,8 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5 -setup_margin 0
 
 # Legalize the new and resized cells only
-# Unchanged cells are locked, so that the routed wires stay on their pins.
+# Unchanged cells are locked, so that only new and resized cells move and
+# the rest of the timing stays as extracted.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -69,23 +70,20 @@ foreach inst $locked {
 check_placement -verbose
 
 # Reroute
-# Every net whose pins changed or moved is routed globally again. The
-# detailed router of this build routes every net from its guide again and
-# takes the wires already in the database as obstacles (a trial left a
-# million shorts), so all signal wires are removed first and the whole tile
-# is routed from the guides, which only the changed nets have changed.
+# The nets that the repair changed get new guides. The detailed router of
+# this build routes every net from its guide again and takes the wires
+# already in the database as obstacles (a trial left a million shorts), so
+# every signal wire is removed first and the whole tile is routed from the
+# guides.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    incr changed
   }
-  incr changed
 }
-puts "ECO: $changed nets to route again"
+puts "ECO: $changed nets changed"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 foreach net [$block getNets] {
