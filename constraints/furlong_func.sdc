@@ -12,6 +12,10 @@ create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# Clock slew
+# Flop clock pins stay in the low-slew range of the characterized tables.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan shift is off in this mode, so the scan muxes pass functional data.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -69,7 +73,7 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Scan ports
 # Chains 0 to 66 run on core_clk, chain 67 on cfg_clk alone. The ports keep
-# the shift mode's budget here, so that no port is left without a delay.
+# the shift mode's budget of 2500 ps outside the block.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 67} {incr chain} {
@@ -87,10 +91,17 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[67]}]
 set_output_delay {*}$outside -max 2500 [get_ports {scan_out[67]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[67]}]
 
-# The scan ports switch only while the chains shift, and the shift mode times
-# them, so they are taken out of the functional timing.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The scan ports switch only on the 10 ns shift clock, so their paths get ten
+# core_clk cycles (two cfg_clk cycles on chain 67) for setup, and keep their
+# hold check at the launch edge.
+set_multicycle_path 10 -setup -from $core_scan_in
+set_multicycle_path 9 -hold -from $core_scan_in
+set_multicycle_path 10 -setup -to $core_scan_out
+set_multicycle_path 9 -hold -to $core_scan_out
+set_multicycle_path 2 -setup -from [get_ports {scan_in[67]}]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[67]}]
+set_multicycle_path 2 -setup -to [get_ports {scan_out[67]}]
+set_multicycle_path 1 -hold -to [get_ports {scan_out[67]}]
 
 # Register bridge crossings
 # Request and acknowledge pass two-flop synchronizers, and address, write data

@@ -12,6 +12,10 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# Clock slew
+# Flop clock pins stay in the low-slew range of the characterized tables.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan shift is on in this mode, so every chain shifts from scan_in to scan_out.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -102,7 +102,9 @@ First review
      - minor
      - SRAM clock pins about 50 ps ahead of their registers.
      - Hold at FF on the SRAM pins after the tree, with the hold-buffer
-       count in the run record. Not run yet.
+       count in the run record. The tree lands the SRAM clock pins 22 to
+       41 ps ahead of their launching registers, and hold repair put 82
+       buffers ahead of the 1,498 SRAM input pins (``runs/furlong_route.rst``).
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.

@@ -5,7 +5,7 @@ The top level ``furlong`` is two arrays of eight hardened ``furlong_tile``
 macros, north and south, with a band between them that holds the nine SRAMs
 and the top's own logic. Every size below follows from the tile's LEF
 abstract, so the outline moves with the tile. The figures in this page are
-for the abstract of 110.754 x 118.530 um. The floorplan script
+for the routed tile's abstract of 110.484 x 118.260 um. The floorplan script
 ``flow/furlong/floorplan.tcl`` reads the abstract and derives the same sizes,
 and ``scripts/check_floorplan.tcl`` holds a placed database to them.
 
@@ -22,14 +22,14 @@ two channels and the band.
 ==========================  ==========  =============================================
 size                        um          derivation
 ==========================  ==========  =============================================
-tile                        110.754 x   from the abstract
-                            118.530
+tile                        110.484 x   from the abstract
+                            118.260
 channel between tiles       6.03 to     6 um on the site and row grids and the
                             6.27        tile pins' tracks, 12 um at most
 strip, west and east        15.024      602 vertical nets, see below
-die width                   491.238     2 strips + 4 tiles + 3 channels
-band height                 90.504      84 um SRAM + 2 x 3 um, on the row grid
-die height                  577.800     4 tiles + 2 channels + band + 2 edge rows
+die width                   490.158     2 strips + 4 tiles + 3 channels
+band height                 90.456      84 um SRAM + 2 x 3 um, on the row grid
+die height                  576.450     4 tiles + 2 channels + band + 2 edge rows
 ==========================  ==========  =============================================
 
 The rows stop one row (0.27 um) short of the north and south edges so that
@@ -123,6 +123,12 @@ stage 3 are placed beside their flops, and they and the flops are held while
 the rest is placed. The floorplan places the bus on every other track, and
 placement moves it to the free tracks once the power grid exists.
 
+The SoC's driver would reach stage 1 over about 240 um of M7, too far for the
+cells' 320 ps slew limit, so each ``pixel_in`` bit has a BUFx4 repeater in
+the channel between the two north tile rows, at the bit's own x. The 513
+repeaters stand in four rows of slots there. On the way out, the output
+buffer after stage 3 drives the south segment alone.
+
 Pins
 ----
 
@@ -214,20 +220,15 @@ corner of the north array. Synthesis merges the sixteen equal registers of
 that stage into one, which then drives every tile's reset. Keeping them apart
 would give this path its margin back.
 
-Three points are open. The band is 491 um wide instead of the planned 380 um,
-because the tile came out at 111 x 119 um instead of 83 x 89 um, so its
-utilization is 45.4% against the 52% target. The tile's result chain pins are
-on M6 while its stream pins are on M4, and a copy flipped about the x axis
-cannot have both on the routing tracks. Flipped, the M4 pins need the copy's
-y position to differ from the M6 pins' need by 8 nm modulo 16 nm, whatever
-the tile's height, because the M4 tracks start at 12 nm on a 48 nm pitch and
-the M6 tracks at 16 nm on a 64 nm pitch. The floorplan keeps the M4 pins of
-the south array on their tracks and reports the M6 pins as off track. With
-all east and west pins on M4 (the 119 um edge has about 2,470 M4 tracks for
-602 pins) every orientation fits. Finally, a trial global route of the placed
-top, which is not a stage of the flow yet, leaves overflow over the tile
-arrays, almost all of it on pixel bus nets that it puts on M3 and M5 there,
-where the abstract leaves no room. The strips are clear.
+Two points of the placed top have since been settled. The routed tile has all
+its east and west pins on M4, so every orientation puts them on their tracks.
+The overflow of the trial global route came from the router, which takes the
+layer above a macro's top obstruction as blocked too, and from repeaters that
+placement put on pixel segments. The global route stage works around the
+first and placement no longer buffers the segments (see ``flow.rst``). The
+band is still 490 um wide instead of the planned 380 um, because the tile came
+out at 110 x 118 um instead of 83 x 89 um, so its utilization stays below the
+52% target.
 
 Floorplan check
 ---------------

@@ -33,7 +33,8 @@ target                      result                                            sc
 ==========================  ================================================  ==========================================
 
 The top's stages live in ``flow/furlong/`` and add their targets through
-``flow/furlong.mk``, which the Makefile includes when it exists.
+``flow/furlong.mk``, which the Makefile includes when it exists. They are
+described under Top stages below.
 
 Synthesis
 ---------
@@ -184,7 +185,10 @@ the cell pins, and nothing goes above M6, which holds the supply pins.
 repairs slew, setup and hold on the routed parasitics, legalizes, and routes
 the changed nets again. The global route has no overflow, with M2 and M3
 at about 45% of their capacity and M5 and M6 below 12%, so the stock
-adjustment stands. ``route.tcl`` runs the detailed router on 8 threads.
+adjustment stands. Slew is repaired with a 30% margin, because the
+extracted slew of long high-fanout nets came out up to 28% above the global
+route's estimate, which broke the Liberty limit of 320 ps on two nets of the
+first routed tile. ``route.tcl`` runs the detailed router on 8 threads.
 
 ASAP7's technology LEF has no antenna rules and the library has no diode, so
 ``check_antennas`` finds nothing. Both routing stages still check, and
@@ -213,9 +217,13 @@ ECO
 
 ``eco.tcl`` takes the routed tile, extracts it, and repairs slew, setup and
 hold on the extracted parasitics. Cells that the repair did not touch are
-locked while the new and resized cells are legalized. Every net whose pins
-changed or moved loses its wires, is routed globally again and then by the
-detailed router. It only runs with ``make final-tile TILE_ECO=1``, and the
+locked while the new and resized cells are legalized, and the changed nets
+get new guides. The detailed router of this build routes every net from its
+guide again and treats wires already in the database as obstacles, so the
+stage removes every signal wire and routes the whole tile again from the
+guides. An ECO therefore costs a full detailed route, but the placement and
+the other nets' guides stay as they were. It only runs with
+``make final-tile TILE_ECO=1``, and the
 finish then starts from ``5_3_eco.odb`` instead of ``5_2_route.odb``.
 
 Tile constraints
@@ -296,28 +304,172 @@ tile.
 Results
 -------
 
-The figures below are from the last run with two query lanes, at SS for setup
-and FF for hold, with ideal clocks, the real uncertainty and 5% derates. Hold
-is not repaired before the clock tree, so the hold figure only shows that no
-path starts out far below zero.
+The placed figures are from the last run with two query lanes, at SS for
+setup and FF for hold, with ideal clocks, the real uncertainty and 5% derates.
+The routed figures are on the extracted layout with propagated clocks, from
+the first routed run, and the whole sign-off run read the same slack.
+``runs/furlong_tile_route.rst`` has the routing runs.
 
 =====================================  ===========================
 figure                                 value
 =====================================  ===========================
-cells after synthesis                  47,599 (44,048 without buffers)
+cells after synthesis                  47,208 (43,679 without buffers)
 flops (all scan, four chains)          6,888
-cells after placement (without taps)   47,189
-cell area after placement              6,822 um2 (54.0% of the core)
-SLVT share after placement             3.5%
-setup WNS and TNS (SS)                 0 ps and 0 ps (worst slack +15.6 ps)
-hold worst slack (FF)                  +4.8 ps
+cells after placement (without taps)   46,995
+cell area after placement              6,802 um2 (54.1% of the core)
+setup worst slack after placement      +33.8 ps (SS, ideal clocks)
+cells after routing (without taps)     50,195
+cell area after routing                7,168 um2 (57.4% of the core)
+hold buffers at the clock tree         1,895
+wire length (M2 to M6)                 294,632 um
+setup worst slack, routed (SS)         +14.7 ps
+hold worst slack, routed (FF)          +5.8 ps
+clock insertion delay (SS, FF)         262 ps, 154 ps (mean at the flops)
+clock skew at the flops (SS, FF)       45 ps, 25 ps
 =====================================  ===========================
 
-The worst setup paths run from the engine's schedule counter (``tick``)
-through about 25 levels of compare logic to the write enables of the matrix
-store. The stages take about 2 minutes for synthesis, 6 minutes for global
-placement and 1 minute for repair and detailed placement on 8 threads. Repeated runs with the
-same inputs give identical databases.
+The worst setup paths run from the engine's schedule counter
+(``engine.tick[0]``) to the matrix store (``engine.u_store.ring``), and the
+worst hold paths between neighbouring entries of that store. On 8 threads
+synthesis takes about 2 minutes, global placement 6, the clock tree 1, global
+routing 5, detailed routing 38 (16.8 GB peak), the finish 2 and the views
+about 2. Repeated runs with the same inputs give identical databases.
+
+Top stages
+----------
+
+The top's stages read the tile's LEF, its Liberty at SS and FF and its latest
+clock report from ``build/furlong_tile/``, so a new tile view changes the
+stamps and the top is built again from the floorplan. They run on 4 threads
+(``TOP_THREADS``) while the tile's flow runs beside them.
+
+===========================  ==============================  =============================
+target                       result                          script
+===========================  ==============================  =============================
+``make cts-top``             ``4_cts.odb``                   ``cts.tcl``, ``scan_lockup.tcl``
+``make grt-top``             ``5_1_grt.odb``                 ``grt.tcl``
+``make route-top``           ``5_2_route.odb``               ``route.tcl``
+``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``
+``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
+                             ``.v``, ``.spef``, ``.sdc``
+``make gds-top``             ``6_final.gds``                 KLayout, ORFS ``def2stream.py``
+``make views-top``           ``furlong.lef``,                ``views.tcl``, one session a
+                             ``furlong_ss.lib``,             corner
+                             ``furlong_ff.lib``
+``make signoff-top``         ``build/signoff_top/``          ``signoff run``
+===========================  ==============================  =============================
+
+Placement
+~~~~~~~~~
+
+``place.tcl`` keeps every register of the top in the band. The timing-driven
+placer had pulled the result collector's input registers up to 200 um into
+the channels and strips towards the tile pins, and the register tree then
+spread over the whole die, so after the second global placement every
+register outside the band is moved to its nearest band row and legalized
+with the rest. Long nets get a repeater every 100 um (``max_wire_length``).
+Without them the global router took the band's long nets over the tiles and
+left about 50,000 overflow on M5, against about 300 with them.
+
+The SoC's driver reaches stage 1 of the pixel pipe over about 240 um of M7
+across two tiles. That gave 448 ps of slew at the input buffers at SS
+against the cells' limit of 320 ps, so every ``pixel_in`` bit gets a BUFx4 in
+the channel between the two north tile rows, at the bit's own x. The
+repeaters stand in four rows of slots so that neighbours never overlap, and
+the bit stays on its M7 track.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder would put the SRAMs and tiles on a macro tree of their own,
+and it balances that tree against the insertion delay in the tiles' Liberty
+view. ``cts.tcl`` therefore takes the macro clock pins off the clock before it
+builds the register tree (``-no_insertion_delay``, clock wires estimated on
+M5, leaf clusters of at most 20 flops within 30 um), and hangs them on
+afterwards.
+
+The tile pins lie on four rows (the two channels and the band's two edges)
+at the four column centres, so they get a hand-built H-tree of LVT BUFx12
+from the clock port. A trunk with a repeater at least every 100 um runs to
+the band's centre, splits to the band's north and south edges, runs along
+each edge to the centre of each column pair and then to each column. A
+column buffer drives the leaf of the inner tile beside it and, over M7
+across the inner tile, the leaf of the outer tile in the channel. Each tile
+pin has a leaf of its own.
+
+A tile pin must arrive ahead of the top's mean register arrival by the
+tile's mean insertion delay, which comes from the tile's latest clock
+report (262.7 ps at SS for the routed tile). The tile tree lands its pins at
+about 424 ps at SS, while the register tree alone has a mean of about 436 ps,
+so a chain of eleven BUFx4 at the register tree's root delays it to about
+715 ps, and early tiles get BUFx4 ahead of their leaf. The delay chain is
+common to every register, so clock reconvergence removes its derate from
+every path between them.
+
+Each SRAM clock pin gets a BUFx4 on the register tree net that brings it
+nearest to 50 ps ahead of the registers that drive its inputs (design review
+B3), chosen three times over with the buffer's real delay. The taps of the
+tree come in steps of about 40 ps, and the pins land 22 to 41 ps ahead of
+those registers rather than 50. Hold repair then put 82 buffers ahead of the
+1,498 SRAM input pins, where the review had estimated about 1,500 without
+the early clock.
+
+The registers behind ``desc_*``, ``homography_*`` and ``pixel_*`` must stay
+within 30 ps of the mean. The descriptor registers along the east edge came
+out about 50 ps late on the long branches there, and the pixel stage 1
+registers about 25 ps early. A leaf whose port registers are more than 20 ps
+late moves up to its parent's input net, and one whose port registers are
+more than 20 ps early gets a BUFx4 ahead of it, in two passes. The tree's
+buffers are legalized before any of this is measured, because leaves
+displaced from an SRAM's footprint came out up to 50 ps later.
+
+A scan hop longer than 20 um gets a DLLx1 lockup latch on the launching
+flop's clock before the tree is built, so the tree balances the latches with
+the flops.
+
+Then the functional SDC is read again, so that the port budgets count from
+the registers' mean arrival, and setup and hold are repaired at both corners
+(15 ps of hold margin) before detailed placement. Every port input has a hold
+budget of 0 ps at the mean, against about 45 ps of derate on a 450 ps tree
+at FF, so most of the hold buffers sit on the port inputs.
+
+Global route
+~~~~~~~~~~~~
+
+The global router takes the layer above a macro's top obstruction as blocked
+as well. The tile's abstract blocks M1 to M6, so over a tile no vertical layer
+was left, and a trial route put the pixel bus on M3 and M5 there (287,000
+overflow). ``grt.tcl`` gives the tiles a copy of their abstract without the
+M6 obstruction for the global route only, blocks M6 over them by a region
+adjustment instead, and swaps the real abstract back before the database is
+written. Placement never buffers a pixel segment (the port nets are
+``dont_touch``), because a repeater would be legalized into a channel off the
+bus column and the net would have to cross a tile sideways. The only pixel
+repeaters are the ones that placement puts in the north channel itself.
+
+Setup and hold are then repaired on the global route's parasitics, and the
+design is routed globally again. With incremental rerouting, hold repair
+had not finished its first iteration after 25 minutes, so the whole route is
+repeated instead (about 6 minutes). ASAP7's technology LEF has no antenna
+rules, so ``check_antennas`` runs and no diode is inserted.
+
+Detailed route and ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+``route.tcl`` runs the detailed router for at most 20 passes. The finish
+starts from its database, or from ``eco.tcl``'s with ``make final-top
+TOP_ECO=1``. ``eco.tcl`` extracts the routed top, repairs setup and hold
+with the unchanged cells locked, and routes the changed nets again.
+
+Finish and GDS
+~~~~~~~~~~~~~~
+
+``final.tcl`` fills every free site, connects every supply pin, writes the
+database, DEF, netlist and SDC, and then extracts parasitics for the SPEF and
+the reports at both corners. The GDS merges the DEF with the LVT, RVT and
+SLVT cell layouts and the tile's ``6_final.gds``. The kit's fakeram macros
+have no layout, so they stay black boxes (``GDS_ALLOW_EMPTY = fakeram.*``),
+and sign-off checks their pins and the metal around them.
 
 Continuous integration
 ----------------------
@@ -333,7 +485,9 @@ levels, and the floorplan check with its own bad-input test. Each step logs
 to ``build/ci/STEP.log``, and a failed step does not stop the others. A run
 on a clean clone takes about 24 minutes, twelve of them in the mutant check.
 
-The placement check has been run on the placed top outside CI. It passes its
-25 macros, the supplies and shift mode, but in func mode it counts the 64
-tile ``scan_in`` pins and four chain heads as unconstrained, because the
-func SDC cuts ``scan_in*`` with a false path. That is open.
+The placement check has also been run on the placed top outside CI, and it
+passes both modes. The func SDC used to cut ``scan_in*`` with a false path,
+which left the 64 tile ``scan_in`` pins and four chain heads unconstrained.
+The scan ports now keep the shift budget of 2500 ps in func mode too, with a
+multicycle path of ten ``core_clk`` cycles (two ``cfg_clk`` cycles on chain 67),
+because they switch only on the 10 ns shift clock.

@@ -1,17 +1,34 @@
 # furlong: the top's own stages after synthesis (included by the Makefile)
 
 TOP := $(BUILD)/furlong
+# Threads of every top stage, pinned so that a run repeats exactly
+TOP_THREADS ?= 8
 TOP_STAGE := flow/furlong/settings.tcl constraints/furlong_func.sdc
-TOP_VIEWS := BUILD_DIR=$(TOP) FURLONG_NETLIST=$(TOP)/1_synth.v FURLONG_TILE_LEF=$(TILE)/furlong_tile.lef \
-  FURLONG_TILE_LIB_SS=$(TILE)/furlong_tile_ss.lib
+TOP_TIMING := flow/furlong/corners.tcl flow/furlong/reports.tcl $(TILE)/furlong_tile_ff.lib
+TOP_VIEWS := BUILD_DIR=$(TOP) THREADS=$(TOP_THREADS) FURLONG_NETLIST=$(TOP)/1_synth.v \
+  FURLONG_TILE_LEF=$(TILE)/furlong_tile.lef FURLONG_TILE_LIB_SS=$(TILE)/furlong_tile_ss.lib \
+  FURLONG_TILE_LIB_FF=$(TILE)/furlong_tile_ff.lib FURLONG_TILE_REPORTS=$(TILE)/reports
+RUN_TOP = $(TOP_VIEWS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
+TILE_GDS := $(TILE)/6_final.gds
+# The tile's latest clock report gives its insertion delay.
+TILE_CLOCK_REPORT = $(lastword $(sort $(wildcard $(TILE)/reports/*_clock.rpt)))
 
-.PHONY: floorplan-top pdn-top place-top check-floorplan early-top top clean-top
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top final-top gds-top views-top \
+  check-floorplan early-top signoff-top top clean-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+views-top: $(TOP)/furlong.lef $(TOP)/furlong_ss.lib $(TOP)/furlong_ff.lib
 early-top: $(BUILD)/signoff_early_top/report.json
-top: place-top
+signoff-top: $(BUILD)/signoff_top/report.json
+top: gds-top views-top
 
 # Yosys writes the black box's parameters on each tile instance, and the
 # OpenROAD Verilog reader takes none there, so they are dropped.
@@ -25,15 +42,15 @@ $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TILE)/furlong_tile.lef $(TILE)/furlo
 	$(call stamp)
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
-	@mkdir -p $(TOP)/logs
-	$(TOP_VIEWS) $(RUN_OPENROAD) flow/furlong/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(RUN_TOP) flow/furlong/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
 	@test -f $@
 
 $(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb flow/furlong/pdn.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
-	$(TOP_VIEWS) $(RUN_OPENROAD) flow/furlong/pdn.tcl 2>&1 | tee $(TOP)/logs/2_pdn.log
+	$(RUN_TOP) flow/furlong/pdn.tcl 2>&1 | tee $(TOP)/logs/2_pdn.log
 	@test -f $@
 
 $(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/furlong/place.tcl flow/furlong/pixel_pipe.tcl flow/furlong/pins.tcl \
@@ -41,8 +58,86 @@ $(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/furlong/place.tcl flow/furlong/pixel_
 	$(call stamp)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
-	$(TOP_VIEWS) $(RUN_OPENROAD) flow/furlong/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	$(RUN_TOP) flow/furlong/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	@test -f $@
+
+# Clock tree, lockup latches and repair at both corners
+$(TOP)/stamps/cts: $(TOP)/3_place.odb flow/furlong/cts.tcl flow/furlong/scan_lockup.tcl $(TOP_TIMING) \
+    $(TILE_CLOCK_REPORT) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	@mkdir -p $(TOP)/reports $(TOP)/scratch
+	$(RUN_TOP) flow/furlong/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	@test -f $@
+
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb flow/furlong/grt.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(RUN_TOP) flow/furlong/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+	@test -f $@
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/furlong/route.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(RUN_TOP) flow/furlong/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
+	@test -f $@
+
+# Incremental repair of what the extracted routing still misses
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	$(RUN_TOP) flow/furlong/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+	@test -f $@
+
+# The finish starts from the ECO only with TOP_ECO=1.
+TOP_ECO ?= 0
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb)
+
+$(TOP)/stamps/final: $(TOP_ROUTED) flow/furlong/final.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp,$(TOP_ROUTED))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/stamps/final
+	ROUTED_DB=$(TOP_ROUTED) $(RUN_TOP) flow/furlong/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+	@test -f $(TOP)/6_final.odb -a -f $(TOP)/6_final.def -a -f $(TOP)/6_final.v
+
+# GDS by KLayout: the DEF with the cells', the tile's and no SRAM layout. The
+# kit's fakeram macros have no GDS and stay black boxes. The technology file
+# finds the LEFs from the DEF's folder.
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(TILE)/furlong_tile.lef)
+TOP_GDS_IN := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/furlong_tile.lef $(wildcard $(TILE_GDS))
+	@test -f $(TILE_GDS) || echo "warning: $(TILE_GDS) does not exist yet, the tiles stay empty in the GDS"
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(abspath $(TOP)/klayout_tech.lef) $(TOP_LEFS) \
+	  --reference-dir $(abspath $(TOP))
+	GDS_ALLOW_EMPTY='fakeram.*$(if $(wildcard $(TILE_GDS)),,|furlong_tile)' $(TIMED) klayout -zz \
+	  -rd design_name=furlong -rd in_def=$(abspath $(TOP)/6_final.def) \
+	  -rd in_files="$(TOP_GDS_IN) $(abspath $(wildcard $(TILE_GDS)))" -rd seal_file="" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TOP)/klayout.lyt) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+	@test -f $@
+
+# Views for the level above: the abstract, and Liberty at SS and FF, each in
+# a session of its own so that each view gets its own clock-to-output
+$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/furlong/views.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/furlong.lef $(TOP)/furlong_ss.lib $(TOP)/furlong_ff.lib &: $(TOP)/stamps/views
+	CORNER=slow $(RUN_TOP) flow/furlong/views.tcl 2>&1 | tee $(TOP)/logs/7_views_ss.log
+	CORNER=fast $(RUN_TOP) flow/furlong/views.tcl 2>&1 | tee $(TOP)/logs/7_views_ff.log
+	@test -f $(TOP)/furlong.lef -a -f $(TOP)/furlong_ss.lib -a -f $(TOP)/furlong_ff.lib
 
 # Floorplan and scan targets of both levels. The check's own test follows: a
 # settings file that breaks five targets must fail it, each one reported.
@@ -52,7 +147,7 @@ check-floorplan: $(TOP)/3_place.odb $(TILE)/3_place.odb
 	@mkdir -p $(TOP)/logs
 	status=0; \
 	FLOORPLAN_LEVEL=furlong FLOORPLAN_DB=$(TOP)/3_place.odb FLOORPLAN_SETTINGS=flow/furlong/settings.tcl \
-	  $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP)/logs/check_floorplan.log || status=1; \
+	  $(TOP_VIEWS) $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP)/logs/check_floorplan.log || status=1; \
 	FLOORPLAN_LEVEL=furlong_tile FLOORPLAN_DB=$(TILE)/3_place.odb FLOORPLAN_SETTINGS=flow/furlong_tile/config.mk \
 	  $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP)/logs/check_floorplan_tile.log || status=1; \
 	FLOORPLAN_LEVEL=furlong FLOORPLAN_DB=$(TOP)/3_place.odb FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
@@ -68,7 +163,12 @@ $(BUILD)/signoff_early_top/report.json: $(TOP)/3_place.odb signoff/furlong.toml 
     constraints/furlong_func.sdc constraints/furlong_shift.sdc
 	$(TIMED) signoff run signoff/furlong.toml -j $(THREADS) --early $(TOP)/3_place.odb --out $(BUILD)/signoff_early_top
 
-SIGNOFF_TOP := place-top check-floorplan early-top
+# The whole sign-off of the top, on its GDS and the tile's views
+$(BUILD)/signoff_top/report.json: $(TOP)/6_final.gds $(TOP)/furlong.lef $(TOP)/furlong_ss.lib $(TOP)/furlong_ff.lib \
+    signoff/furlong.toml signoff/furlong.limits.toml constraints/furlong_func.sdc constraints/furlong_shift.sdc
+	$(TIMED) signoff run signoff/furlong.toml -j $(TOP_THREADS) --out $(BUILD)/signoff_top
+
+SIGNOFF_TOP := top check-floorplan early-top signoff-top
 
 clean-top:
 	rm -rf $(TOP)

@@ -37,6 +37,72 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Pixel bus repeaters
+# The SoC's driver reaches stage 1 over about 240 um of M7 across two tiles,
+# which gave 448 ps of slew at the input buffers at SS against the cells'
+# 320. Each pixel_in bit therefore gets a repeater in the channel between the
+# north tile rows, at its own x, so that the bit stays on its track. Four
+# rows of slots keep neighbouring repeaters apart.
+set north_bottoms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "furlong_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
+    dict set north_bottoms [$box yMin] [$box yMax]
+  }
+}
+set inner [lindex [lsort -integer [dict keys $north_bottoms]] 0]
+set channel_south [dict get $north_bottoms $inner]
+set channel_north [lindex [lsort -integer [dict keys $north_bottoms]] 1]
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $channel_south + $macro_halo * $dbu && [$box yMax] <= $channel_north - $macro_halo * $dbu} {
+    lappend channel_rows [$box yMin]
+  }
+}
+set channel_rows [lrange [lsort -integer -unique $channel_rows] 0 3]
+if {[llength $channel_rows] < 4} {
+  error "pixel repeaters: the north channel has [llength $channel_rows] free rows"
+}
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pixel_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match pixel_in_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pixel_inputs [list [$box xCenter] $bterm]
+  }
+}
+set slot 0
+foreach entry [lsort -integer -index 0 $pixel_inputs] {
+  lassign $entry x bterm
+  set net [$bterm getNet]
+  set repeater [odb::dbInst_create $block $repeater_master pixel_repeater_$slot]
+  set x [expr {($x - [$repeater_master getWidth] / 2) / $site_width * $site_width}]
+  $repeater setLocation $x [lindex $channel_rows [expr {$slot % 4}]]
+  $repeater setPlacementStatus LOCKED
+  set output [odb::dbNet_create $block pixel_repeater_${slot}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  $output setDoNotTouch 1
+  incr slot
+}
+puts "pixel repeaters: $slot in the north channel"
+
+# A pixel segment must run straight on M7 from its pin to its port buffer,
+# since nothing but M7 is free over the tiles. A repeater would be legalized
+# into a channel beside the column, so the segments are never buffered.
+foreach bterm [$block getBTerms] {
+  if {[string match pixel_* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # The pixel bus buffers belong to their stage flops: the input buffer ahead of
 # stage 1, the output buffer after stage 3. They and the flops stay put while
 # the rest is placed.
@@ -67,8 +133,15 @@ proc pixel_partner {buffer} {
 
 foreach bterm [$block getBTerms] {
   if {![string match pixel_* [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match pixel_repeater_* [[$iterm getInst] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
+    if {[string match pixel_repeater_* [$buffer getName]]} continue
     set flop [pixel_partner $buffer]
     if {$flop eq ""} {
       error "pixel buffer [$buffer getName] reaches no stage flop"
@@ -85,13 +158,44 @@ foreach bterm [$block getBTerms] {
 source flow/furlong/pins.tcl
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
+# Band registers
+# The placer pulls the result collector's input registers towards the tile
+# pins, up to 200 um into the channels and strips, and the register tree then
+# spreads over the whole die. Every register of the top is moved back to the
+# nearest row of the band and legalized with the rest below.
+set band_bottom 0
+set band_top [$block getDieArea]
+set band_top [$band_top yMax]
+set middle [expr {$band_top / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "furlong_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } elseif {[$box yMin] > $middle} {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  set inside [expr {min(max($y, $band_bottom), $band_top - $height)}]
+  if {$inside != $y} {
+    $inst setLocation $x $inside
+    incr moved
+  }
+}
+puts "band registers: $moved moved into the band"
+
 # Repair
 # Case analysis holds scan_en, which hides its fanout from repair_design, so
 # the enable is freed while the design is repaired.
 # The 10% margins leave room for the routed wires.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalization
@@ -112,7 +216,7 @@ detailed_placement -max_displacement {100 100}
 # routing adds.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 30 -repair_tns 100
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,10 @@
 # furlong physical stages, settings of every stage (sizes in um)
 
 # Run
-set threads 8
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 set build_dir build/furlong
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
@@ -81,4 +84,38 @@ set m8_m9_cut_pitch 0.114
 
 # Placement
 set place_density 0.62
+# Long nets get repeaters every 100 um. Unbuffered, the global router took
+# the band's long nets over the tiles and left 50k overflow on M5.
+set max_wire_length 100
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Clock tree
+# BUFx12 on M5 gave about 300 ps of insertion at this size. The tile's
+# insertion delay comes from its latest clock report.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# The descriptor port registers stand in a line along the east edge, and a
+# leaf cluster of 50 um there took 85 ps at FF.
+set cluster_size 20
+set cluster_diameter 30
+set tile_lib_ff $::env(FURLONG_TILE_LIB_FF)
+set tile_reports $::env(FURLONG_TILE_REPORTS)
+
+# Global route
+# A small derating of every layer leaves room for the detailed router's vias.
+set routing_adjustment 0.15
+
+# Finish
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# A leaf cluster of the tree spans about 20 um, so longer scan hops get a
+# lockup latch.
+set lockup_hop_length 20.0
+# A BUFx4 ahead of an SRAM clock pin at SS
+set sram_buffer_delay 20.0
+# Global routing keeps M6 open this far inside a tile's edge for pin access.
+set tile_edge_access 1.2
+set congestion_iterations 10
+# Timing repair after global routing, with incremental rerouting of the
+# changed nets
+set grt_repair 1

@@ -1,0 +1,121 @@
+Top, clock tree to routing
+==========================
+
+These runs take the placed top through the clock tree, global and detailed
+routing. The top reads the routed tile's views (110.484 x 118.260 um, mean
+insertion delay 262.7 ps at SS and 155.2 ps at FF from the tile's clock
+report after its second route). Timing is at SS for setup and FF for hold,
+with 5% derates and the specified uncertainty, on wires estimated from the
+placement (clock tree) or from the global route.
+
+Global route overflow over the tiles
+------------------------------------
+
+A trial global route of the placed top ended with 287,111 overflow, 181,240
+of it on M3 and 73,528 on M5 over the tile arrays::
+
+    M3             2076078        601097           28.95%             0 /  5 / 181240
+    M5             1677567        432232           25.77%             0 /  12 / 73528
+    Total          9464215       2013797           21.28%            15 / 25 / 287111
+
+Routing only the 1,026 pixel segments gave the same picture (92,936
+overflow), with every vertical gcell over a tile at capacity 0, although M7
+is free there. A two-tile test design showed the cause: the global router
+blocks the layer above a macro's top obstruction, so an abstract that blocks
+M1 to M6 also blocks M7. The global route stage now gives the tiles a copy of
+their abstract without the M6 obstruction, blocks M6 over them by a region
+adjustment, and swaps the real abstract back before writing. Placement also
+leaves the pixel port nets alone (``dont_touch``), because its repeaters had
+been legalized into the channels beside the bus column. The next route ended
+with 198 overflow.
+
+Clock tree
+----------
+
+The tree builder put the tiles' tree root on a leaf of the register tree and
+balanced the register tree against the insertion delay in the tile's view.
+The stage now builds the register tree alone (``-no_insertion_delay``) and
+hangs the tiles and SRAMs on afterwards. The first version fed the tiles from
+one net that ``repair_design -max_wire_length 100`` buffered, which also put
+3,125 repeaters on data nets, and it ended with a register skew of 164 ps at
+SS. The arrival of every register showed two causes:
+
+* The timing-driven placer had pulled 128 of the result collector's input
+  registers up to 200 um into the channels and the east strip, towards the
+  tile pins, and the register tree spread over the whole die. Placement now
+  moves every register of the top back into the band.
+* The descriptor registers at the east edge came out up to 65 ps late on
+  the long branches there, and pixel stage 1 up to 30 ps early.
+
+The tiles now get a hand-built H-tree of BUFx12 from the port (trunk to the
+band's centre, then the band's edges, column pairs, columns and one leaf per
+tile pin). It lands the sixteen pins within 7.5 ps of each other at about
+424 ps at SS. The register tree alone has a mean of 436 ps, so eleven BUFx4
+at its root bring it to about 715 ps, 262.7 ps after the tile pins. Leaves
+of late port registers move up one level and early ones get a BUFx4, and the
+tree is legalized before anything is measured, because legalization alone
+made some east leaves 50 ps later.
+
+The SRAM clock pins land 22 to 41 ps ahead of the registers that drive their
+inputs (design review B3), and hold repair put 82 buffers ahead of the 1,498
+SRAM input pins. Most of the 4,430 hold buffers sit on port inputs, whose
+hold budget is 0 ps at the mean arrival against about 45 ps of derate on a
+450 ps tree at FF.
+
+================  =========  =========  =========  =========
+clock tree, SS    mean (ps)  min (ps)   max (ps)   skew (ps)
+================  =========  =========  =========  =========
+first version     696.4      659.4      823.1      163.7
+this version      718.5      688.0      841.2      153.2
+================  =========  =========  =========  =========
+
+The figures are from the stage's own clock report, on wires estimated from
+the placement.
+
+Long nets
+---------
+
+Without the data-net repeaters of the first clock tree stage, the global
+route overflowed by 50,339, 41,063 of it on M5, and the overflow listed over
+the tiles was on long nets that the router took across them. Repeating the
+route of the same database after ``repair_design -max_wire_length 100``
+(3,128 buffers on 2,311 nets) left 319. Placement now repairs long wires
+itself, so the clock tree stage no longer needs to.
+
+Pixel input slew
+----------------
+
+The placed top broke the cells' 320 ps slew limit on all 513 ``pixel_in``
+input buffers, at up to 448 ps at SS, because the SoC's driver reaches them
+over about 240 um of M7. Each bit now has a BUFx4 in the channel between the
+north tile rows, at its own x, and no slew limit is broken after the tree.
+
+Runs
+----
+
+=====================  ========  ========  ========  ========  ========  ========
+run                    stage     setup     hold      ovfl      hold      time
+                                 WNS (ps)  WNS (ps)            buffers   (min)
+=====================  ========  ========  ========  ========  ========  ========
+trial route            5_1       -         -         287,111   -         4
+M6 copy, repeaters     5_1       -         -         42,668    -         3
+no pixel repeaters     5_1       -204.3    -108.6    198       3,800     10
+tile H-tree            4_cts     +15.7     +15.0     -         4,867     8
+  same                 5_1       0         -         50,339    -         25
+  long-net repeaters   5_1       -         -         319       -         8
+this version           4_cts     +25.1     +14.6     -         4,430     9
+  same                 5_1       +26.0     -39.1     298       -         6
+=====================  ========  ========  ========  ========  ========  ========
+
+The setup figures are worst slacks. At the global route of this version,
+setup is met without repair and hold misses by up to 39.1 ps on 627
+endpoints at FF. The worst run from the descriptor read registers to the
+stream source, whose clock arrives 135 ps later than the launching
+register's on the global route's parasitics. Hold repair on the global route's parasitics
+had not finished its first iteration after 25 minutes, twice, so it was
+stopped, and hold goes to the ECO on the extracted layout.
+
+The remaining 298 overflow lies on M6 (258) and M4 (27), along the band's
+north and south edges between the descriptor SRAMs and the tiles, and on 44
+nets that the router took sideways over tiles 1 and 9 next to the channel
+between columns 2 and 3. The strips are clear (design review B2).
