@@ -18,6 +18,7 @@ top, first placement      15c4300    placement     0         0         +35.0    
 tile, M4 pins             4ca8977    placement     0         0         +33.8     +4.4      -      -            6,802
 top, M4 tile pins         4ca8977    placement     0         0         +22.0     +15.0     -      -            5,172
 tile, first route         f26d0f3    GDS, signoff  0         0         +14.7     +5.8      0      0            7,168
+tile, slew margin route   5d817a6    GDS, PASS     0         0         +18.7     +6.3      0      0            7,178
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -32,8 +33,9 @@ Records:
 * ``furlong_tile_route.rst``: the tile's clock tree, routing and the slew
   misses, with the picture ``furlong_tile_route.png`` (routing layers M3 to
   M6 from the GDS, made by ``flow/furlong_tile/layout_picture.py``).
-* ``furlong_tile_signoff.rst``: the first whole sign-off run of the routed
-  tile.
+* ``furlong_tile_signoff.rst``: the whole sign-off runs of the routed tile,
+  the first failing on slew and the second passing.
+* ``furlong_route.rst``: the top's clock tree, global and detailed routing.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.
 

@@ -1,5 +1,7 @@
 include = "signoff/furlong.limits.toml"
 design = "design.json"
+# Sixteen tiles under the top's own cells: every tool gets four times its time
+patience = 4
 
 # SRAM macros
 [[macro]]
@@ -33,6 +35,7 @@ sdc = ["constraints/furlong_shift.sdc"]
 name = "furlong_tile"
 lef = "build/furlong_tile/furlong_tile.lef"
 gds = "build/furlong_tile/6_final.gds"
+report = "build/signoff_tile/report.json"
 lib = { slow = "build/furlong_tile/furlong_tile_ss.lib", typical = "build/furlong_tile/furlong_tile_tt.lib", fast = "build/furlong_tile/furlong_tile_ff.lib" }
 
 # Lockup latches on the scan hops between branches of the clock tree

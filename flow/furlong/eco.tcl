@@ -1,4 +1,8 @@
-# furlong ECO on the routed database: repair what extraction shows, route only the changes
+# furlong ECO on the routed top: repair on extracted parasitics, new guides
+# for the nets that the repair changed, and a detailed route
+#
+# Run with make TOP_ECO=1, which also makes the finish start from its
+# database.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -9,6 +13,7 @@ source flow/furlong/reports.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -19,54 +24,102 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/scratch/5_2_route.spef
+write_spef $build_dir/5_3_eco_before.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/scratch/5_2_route.spef
+  read_spef -corner $corner $build_dir/5_3_eco_before.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Cells before the repair
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "routed: setup WNS %.1f ps, hold WNS %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+# Repair
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 
-if {$setup < 0 || $hold < 0} {
-  # Only new and resized cells may move, so the rest is locked meanwhile.
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set before [dict create]
-  foreach net [$block getNets] {
-    dict set before [$net getName] [llength [$net getITerms]]
-  }
+# Only new and resized cells are legalized, so that the rest of the timing
+# stays as extracted.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement {100 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added"
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
+# Wires
+# The detailed router of this build routes every net from its guide again
+# and takes the wires already in the database as obstacles, so every signal
+# wire is removed and the whole top is routed again.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-
-  # Nets whose pins changed lose their wires and are routed again.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] != [llength [$net getITerms]]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "eco: $rerouted nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 }
 
-estimate_parasitics -global_routing
+# Global route
+# The whole top is routed globally again, with the same routing copy of the
+# tile as in grt.tcl. In a trial, incremental routing during the repair
+# stopped on EST-0104 (inconsistent parasitics).
+set lef [open $tile_lef]
+set abstract [read $lef]
+close $lef
+regsub -all {furlong_tile} $abstract furlong_tile_grt abstract
+regsub {(\n\s*OBS\M.*?)\n\s*LAYER M6 ;\n\s*RECT[^\n]*} $abstract {\1} abstract
+set copy $build_dir/furlong_tile_eco.lef
+set file [open $copy w]
+puts -nonewline $file $abstract
+close $file
+read_lef $copy
+foreach corner {slow fast} view [list $tile_lib_ss $tile_lib_ff] {
+  set file [open $view]
+  set liberty [read $file]
+  close $file
+  regsub -all {furlong_tile} $liberty furlong_tile_grt liberty
+  set copy $build_dir/furlong_tile_eco_$corner.lib
+  set file [open $copy w]
+  puts -nonewline $file $liberty
+  close $file
+  read_liberty -corner $corner $copy
+}
+set tile_master [[ord::get_db] findMaster furlong_tile]
+set route_master [[ord::get_db] findMaster furlong_tile_grt]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} continue
+  $inst swapMaster $route_master
+  set box [$inst getBBox]
+  set inset [expr {round($tile_edge_access * $dbu)}]
+  set_global_routing_region_adjustment [lmap value [list [expr {[$box xMin] + $inset}] \
+    [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]] \
+    {expr {double($value) / $dbu}}] -layer M6 -adjustment 1.0
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt \
+  -congestion_iterations $congestion_iterations -allow_congestion -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $route_master} {
+    $inst swapMaster $tile_master
+  }
+}
+odb::dbLib_destroy [$route_master getLib]
+
+# Detailed route
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
+report_design_area
+
 write_db $build_dir/5_3_eco.odb
