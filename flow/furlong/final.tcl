@@ -11,7 +11,15 @@ read_sdc $func_sdc
 set block [ord::get_db_block]
 
 # Fill every free site, then tie every supply pin, fill included
-filler_placement $fill_cells
+# Every Vt has its own filler, because the filler must match its row
+# neighbours' implant.
+set fillers {}
+foreach cell $fill_cells {
+  foreach tag $vt_tags {
+    lappend fillers [regsub {_L$} $cell _$tag]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
