@@ -89,14 +89,18 @@ First review
      - Port budgets count from the mean clock arrival at the top's
        registers, which stay within 30 ps of it.
      - Sign-off timing of ``pixel_out`` in func at SS, and the pixel bus's
-       three-cycle check. Not run yet, because the top is not routed.
+       three-cycle check. On the routed top's extraction ``pixel_out``
+       misses setup by 75.9 ps, because its BUFx2 output buffer drives about
+       240 um of M7 (``runs/furlong_route.rst``). The latency cancels as
+       planned. The three-cycle check has not been run on the final netlist.
    * - B2
      - Four 86.4 um columns left no room for the turn and entry strips.
      - serious
      - Tile about 83 x 89 um, two 15 um strips, die about 380 x 458 um.
      - The top's global route in the strips, and the floorplan check in CI.
-       The floorplan check passes the strips. The global route is not run
-       yet.
+       The floorplan check passes the strips, and the top's global route
+       has no overflow in them (298 in all, along the band's edges and over
+       tiles 1 and 9).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
@@ -113,8 +117,9 @@ First review
      - Flat hold at FF across both levels on every chain hop. In the
        tile's whole sign-off run at f26d0f3, with the 25 ps margin, the
        worst hold at SS is +7.5 ps at a chain input (``stream_in_data[259]``)
-       and the worst at FF is +5.8 ps inside the engine. The flat run is not
-       done yet.
+       and the worst at FF is +5.8 ps inside the engine. The flat run on the
+       routed top is not done yet; on the top after its first clock tree it
+       read +2.0 ps at FF on the worst hop (tile 12 to 13).
 
 Second review
 -------------

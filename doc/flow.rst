@@ -307,8 +307,8 @@ Results
 The placed figures are from the last run with two query lanes, at SS for
 setup and FF for hold, with ideal clocks, the real uncertainty and 5% derates.
 The routed figures are on the extracted layout with propagated clocks, from
-the first routed run, and the whole sign-off run read the same slack.
-``runs/furlong_tile_route.rst`` has the routing runs.
+the second routed run, whose whole sign-off run gave SIGNOFF PASS and read
+the same slack. ``runs/furlong_tile_route.rst`` has the routing runs.
 
 =====================================  ===========================
 figure                                 value
@@ -318,14 +318,14 @@ flops (all scan, four chains)          6,888
 cells after placement (without taps)   46,995
 cell area after placement              6,802 um2 (54.1% of the core)
 setup worst slack after placement      +33.8 ps (SS, ideal clocks)
-cells after routing (without taps)     50,195
-cell area after routing                7,168 um2 (57.4% of the core)
+cells after routing                    50,234
+cell area after routing                7,178 um2 (57.5% of the core)
 hold buffers at the clock tree         1,895
-wire length (M2 to M6)                 294,632 um
-setup worst slack, routed (SS)         +14.7 ps
-hold worst slack, routed (FF)          +5.8 ps
-clock insertion delay (SS, FF)         262 ps, 154 ps (mean at the flops)
-clock skew at the flops (SS, FF)       45 ps, 25 ps
+wire length (M2 to M6)                 294,659 um
+setup worst slack, routed (SS)         +18.7 ps
+hold worst slack, routed (FF)          +6.3 ps
+clock insertion delay (SS, FF)         263 ps, 155 ps (mean at the flops)
+clock skew at the flops (SS, FF)       45 ps, 24 ps
 =====================================  ===========================
 
 The worst setup paths run from the engine's schedule counter
@@ -442,7 +442,10 @@ was left, and a trial route put the pixel bus on M3 and M5 there (287,000
 overflow). ``grt.tcl`` gives the tiles a copy of their abstract without the
 M6 obstruction for the global route only, blocks M6 over them by a region
 adjustment instead, and swaps the real abstract back before the database is
-written. Placement never buffers a pixel segment (the port nets are
+written. The adjustment leaves M6 open in a 1.2 um band inside each tile's
+west and east edges, and the detailed router's shorts against the tiles'
+obstruction lie in that band (``runs/furlong_route.rst``). Placement never
+buffers a pixel segment (the port nets are
 ``dont_touch``), because a repeater would be legalized into a channel off the
 bus column and the net would have to cross a tile sideways. The only pixel
 repeaters are the ones that placement puts in the north channel itself.
@@ -464,7 +467,8 @@ with the unchanged cells locked, and routes the changed nets again.
 Finish and GDS
 ~~~~~~~~~~~~~~
 
-``final.tcl`` fills every free site, connects every supply pin, writes the
+``final.tcl`` fills every free site with the filler of each Vt, connects
+every supply pin, writes the
 database, DEF, netlist and SDC, and then extracts parasitics for the SPEF and
 the reports at both corners. The GDS merges the DEF with the LVT, RVT and
 SLVT cell layouts and the tile's ``6_final.gds``. The kit's fakeram macros

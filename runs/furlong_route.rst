@@ -2,7 +2,7 @@ Top, clock tree to routing
 ==========================
 
 These runs take the placed top through the clock tree, global and detailed
-routing. The top reads the routed tile's views (110.484 x 118.260 um, mean
+routing to the finish, GDS and views. The top reads the routed tile's views (110.484 x 118.260 um, mean
 insertion delay 262.7 ps at SS and 155.2 ps at FF from the tile's clock
 report after its second route). Timing is at SS for setup and FF for hold,
 with 5% derates and the specified uncertainty, on wires estimated from the
@@ -119,3 +119,65 @@ The remaining 298 overflow lies on M6 (258) and M4 (27), along the band's
 north and south edges between the descriptor SRAMs and the tiles, and on 44
 nets that the router took sideways over tiles 1 and 9 next to the channel
 between columns 2 and 3. The strips are clear (design review B2).
+
+Detailed route
+--------------
+
+``route.tcl`` ran 20 passes on 8 threads in 125 minutes (peak 17.7 GB). The
+router went from 17,783 violations after the first pass to 3,911, 2,354 and
+982, and then only slowly, to 452 after the last::
+
+    [INFO DRT-0199]   Number of violations = 17783.
+    [INFO DRT-0199]   Number of violations = 3911.
+    [INFO DRT-0199]   Number of violations = 982.
+    [INFO DRT-0199]   Number of violations = 518.
+    [INFO DRT-0199]   Number of violations = 452.
+
+Of the 452, 388 are shorts, 46 end-of-line keep-outs and 18 metal spacing.
+327 of them name a tile as one side, and 358 lie within 1.3 um of a tile's
+edge. The tile's abstract covers the whole tile with one obstruction on M1 to
+M6, its edge pins included, while the global route stage leaves M6 open in a
+1.2 um band inside each tile's west and east edges (``tile_edge_access``), so
+the guides put wires there that short to the obstruction. A global route of
+the same clock tree database with that band closed had 254 overflow against
+298, so the chain pins stay reachable. Its detailed route was started and
+then stopped after 10 minutes to give the machine to the sign-off runs, so
+whether it removes the shorts is not known yet.
+
+Finish
+------
+
+``final.tcl`` at first stopped on ``DPL-0050 No fillers found for RVTN``:
+hold repair uses RVT buffers, and only LVT fillers were listed. The stage now
+fills with the fillers of every Vt. On the extracted layout the top reads::
+
+    worst slack max -75.9
+    worst slack min -38.1
+    tns max -2347.2
+
+All ten failing setup endpoints are ``pixel_out`` ports. Stage 3 reaches
+them through a BUFx2 output buffer and about 240 um of M7, 62 fF, which take
+410 ps and give 1,254 ps of slew at the port, so design review B1 is missed
+by 76 ps. The same output buffers break the 320 ps slew limit at their
+outputs (226 of the 368 slew misses in the stage report, up to 483 ps). The
+output side needs what the input side got: a repeater in the south channel
+at each bit's x, and a stronger output buffer, since placement does not
+size the ``dont_touch`` pixel nets' drivers.
+
+The worst hold misses (-38.1 ps at FF) are the descriptor input registers at
+the east edge, whose clock comes later on the routed tree than the
+reference register's. Hold repair after the tree had mended them on the
+placement estimate. The ECO stage, which repairs on the extracted layout
+and routes the whole top again, has not been run.
+
+The GDS (253 MB) merges the tile's GDS sixteen times, and the views were
+written in one session a corner.
+
+=====================  ========  ========  ========  ========  ========  ========
+run                    stage     setup     hold      ovfl      router    time
+                                 WNS (ps)  WNS (ps)            viol.     (min)
+=====================  ========  ========  ========  ========  ========  ========
+this version           5_2       -         -         -         452       125
+this version           6_final   -75.9     -38.1     -         452       8
+=====================  ========  ========  ========  ========  ========  ========
+

@@ -19,6 +19,9 @@ tile, M4 pins             4ca8977    placement     0         0         +33.8    
 top, M4 tile pins         4ca8977    placement     0         0         +22.0     +15.0     -      -            5,172
 tile, first route         f26d0f3    GDS, signoff  0         0         +14.7     +5.8      0      0            7,168
 tile, slew margin route   5d817a6    GDS, PASS     0         0         +18.7     +6.3      0      0            7,178
+top, tile H-tree          861d121    clock tree    0         0         +25.1     +14.6     -      -            6,308
+top, global route         861d121    global route  0         0         +26.0     -39.1     298    -            6,308
+top, first route          066351a    GDS, views    -75.9     -2,347    -75.9     -38.1     298    452 router   6,308
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -35,7 +38,10 @@ Records:
   M6 from the GDS, made by ``flow/furlong_tile/layout_picture.py``).
 * ``furlong_tile_signoff.rst``: the whole sign-off runs of the routed tile,
   the first failing on slew and the second passing.
-* ``furlong_route.rst``: the top's clock tree, global and detailed routing.
+* ``furlong_route.rst``: the top's clock tree, global and detailed routing
+  and finish, with the picture ``furlong_route.png`` (M5, M6, M7 and M9 from
+  the GDS, made by ``flow/furlong/route_picture.py``).
+* ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.
 

@@ -9,7 +9,7 @@ top's own loader, correspondence builder, sampler and control. The pixel bus
 from the ISP to the encoder passes through the block in exactly three
 register stages.
 
-![Placed top level](runs/furlong_place.png)
+![Routed top level](runs/furlong_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -20,77 +20,91 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is **not signed off**. The tile is routed to GDS, and its first
-whole sign-off run passed every check of the design except the slew limit
-on 36 pins, with the power and IR runs still to be done
-(`runs/furlong_tile_signoff.rst`). The top is placed; its clock tree,
-routing and GDS are not done yet.
+The design is **not signed off**. The tile is signed off: its whole
+`signoff run` gives SIGNOFF PASS on the routed tile
+(`runs/furlong_tile_signoff.rst`). The top goes through every stage to GDS
+and views, but its detailed route ends with 452 router violations, most of
+them shorts to the tiles' obstruction near the tile edges, so it is not
+clean (`runs/furlong_route.rst`). The RTL is frozen (`runs/rtl_freeze.rst`).
 
-Figures of the tile come from its whole sign-off run on the routed tile of
-commit f26d0f3 (extracted parasitics). The top's figures come from
-placement at commit 4ca8977 on ideal clocks, so they are estimates. Bench
-figures are from commit 369b4eb and were measured again in the tile's run.
+The tile's figures come from its passing sign-off run at commit 5d817a6. The
+top's routed figures come from its finish stage (OpenRCX extraction, both
+corners) and the layout target check at commit 066351a; its sign-off runs
+on the routed top had not finished. Bench figures come from the
+tile's sign-off run, which runs the whole bench.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +14.7 ps, routed and extracted | tile sign-off, f26d0f3 |
-| hold, tile at FF | >= 0 | +5.8 ps, routed and extracted | tile sign-off, f26d0f3 |
-| scan shift, tile | 100 MHz | setup +4.8 ns, hold +5.8 ps | tile sign-off, f26d0f3 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | WNS 0, worst +22.0 ps (placed) | top placement, 4ca8977 |
-| match_cycles | <= 4,200 | 4,155 | bench `test=workload`, 369b4eb |
-| round_cycles (512 correspondences) | <= 2,400 | 2,384 | bench `test=workload`, 369b4eb |
-| results bit-exact against the model | every word | 12 of 12 runs pass | `signoff --only bench`, 369b4eb |
-| mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | `signoff --only mutants`, 369b4eb |
-| mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, f26d0f3 |
-| coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, f26d0f3 |
-| tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,195 placed | tile sign-off, f26d0f3 |
+| core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, 5d817a6 |
+| hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, 5d817a6 |
+| scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, 5d817a6 |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -75.9 ps on ten `pixel_out` ports, missed (flow extraction) | top finish, 066351a |
+| hold, top at FF | >= 0 | -38.1 ps on descriptor inputs, missed (flow extraction) | top finish, 066351a |
+| match_cycles | <= 4,200 | 4,155 | tile sign-off bench, 5d817a6 |
+| round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, 5d817a6 |
+| results bit-exact against the model | every word | every bench run passes | tile sign-off bench, 5d817a6 |
+| mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | CI, dc797c5 |
+| mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, 5d817a6 |
+| coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, 5d817a6 |
+| tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, 5d817a6 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
-| utilization, tile | 58% | 57.4% routed | tile sign-off, f26d0f3 |
-| utilization, top band | 52% | 45.5% | 4ca8977, missed |
-| SLVT share | <= 28% | 3.6% tile, 3.5% top (placed) | 4ca8977 |
-| clock, tile | slew <= 60 ps | 262 ps insertion, 45 ps skew, 39.9 ps slew | tile sign-off, f26d0f3 |
-| outline | about 1.2 tall by 1 wide | 491 x 578 um (1.18) | 4ca8977 |
-| pixel bus | exactly three stages | three stages, checked in every bench run | bench, 369b4eb |
-| DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, f26d0f3 |
-| static IR drop | 0.5% tile, 1.5% top | not run | |
-| top: routed timing, DRC, LVS, power | clean | not run | |
+| utilization, tile | 58% | 57.5% routed | tile sign-off, 5d817a6 |
+| utilization, top band | 52% | 46.7% | top finish, 066351a, missed |
+| SLVT share | <= 28% | 2.8% top, 3.7% tile | 066351a |
+| clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
+| clock, top | slew <= 60 ps, port registers within 30 ps | 674 ps insertion, 198 ps register skew at SS (flow report) | top finish, 066351a |
+| outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 066351a |
+| pixel bus | exactly three stages | three stages in every bench run; the final netlist check is open | 066351a |
+| DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
+| DRC, LVS, top | clean | 452 router violations, DRC deck not run, missed | 066351a |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top not judged yet | tile sign-off, 5d817a6 |
 
+RTL freeze is declared at commit 7733c49, the last change to `rtl/`. The
+measured cell areas are 7,177.6 um2 for the tile, 6,308 um2 for the top's
+own cells and 15,385 um2 for the nine SRAMs. The outline that they and the
+utilization targets give is a tile of 110.484 x 118.260 um (core 108.324 x
+116.100 um), a band of 490.158 x 90.456 um, and a die of 490.158 x 576.450 um
+(282,552 um2), set by the tile columns rather than by the band's 52%
+(`runs/rtl_freeze.rst`).
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference
-model and its cases; the whole RTL at full size with `QUERY_LANES` = 2; the
-self-checking bench; constraints of both levels in both modes; synthesis,
-floorplan, power grid, scan stitching and placement of both levels; the
-tile's clock tree, routing, GDS and hand-off views; the floorplan check and
-the placement checks of CI, each seen to fail on a bad input. CI runs
-coverage at both levels.
+model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
+frozen; the self-checking bench; constraints of both levels in both modes;
+every flow stage of both levels from synthesis to GDS and views; the tile's
+sign-off; the floorplan check and the placement checks of CI, each seen to
+fail on a bad input. CI runs coverage at both levels.
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- The tile: 36 pins over the 320 ps slew limit at FF (an ECO on the routed
-  tile is to repair them), the power and IR runs, and the run record.
-- The top: clock tree, routing, extraction, GDS, views and every sign-off
-  check that reads them. The flow ends at placement.
-- The scan shift, four-state reset and pixel bus checks (`make check-sim`,
-  `runs/sim_checks.rst`) pass on the tile's routed netlist and on the top's
-  netlist after the clock tree, but the top's final netlist does not exist
-  yet. The flat timing and layout target checks (`flow/sta_checks.mk`) pass
-  on the routed tile; the top's tree, before routing, fails clock slew
-  (128 ps against 60) and skew (164 ps at SS).
-- The RTL is not frozen, because the top has not been routed.
+- The top's detailed route ends with 452 router violations, mostly shorts to
+  the tiles' obstruction within 1.3 um of their edges, where the global route
+  stage leaves M6 open. A global route with that band closed is no worse (254
+  overflow against 298); its detailed route has not been run.
+- Top timing on the flow's extraction: `pixel_out` misses setup by 75.9 ps,
+  because each output buffer (BUFx2) drives about 240 um of M7 to the south
+  edge (design review B1). The output side needs repeaters in the south
+  channel like the input side. Hold misses by 38.1 ps at FF on the
+  descriptor inputs at the east edge. The ECO stage, which repairs on the
+  extracted layout and routes the top again, has not been run.
+- The top's register skew is 198 ps at SS on the flow's clock report, against
+  the 50 ps goal of `check-layout-targets`, and its band utilization is 46.7%
+  against 52%.
+- `scan_out[64]` to `scan_out[67]` keep the RTL's tie-low buffer beside the
+  stitched chain end, which the written netlist shows as a second driver.
+- The top's sign-off runs on the routed layout (`build/signoff_top`,
+  `build/signoff_top_rest`) had not finished at this commit, and the DRC deck
+  was left out. The scan shift, four-state reset and pixel bus checks and
+  the flat timing check have not been run on the top's final netlist.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
   nearer 28,000 but breaks the 4,200-cycle matching goal, so two are kept
   (`runs/synthesis_cell_counts.rst`). The larger tile makes the die
-  491 x 578 um and leaves the top's band at 45.5% against 52%.
-- A trial global route of the top overflowed on pixel-bus nets over the
-  tiles; the routing stage must keep the bus on M7 there.
-- Synthesis merges the sixteen per-tile reset registers into one, which is
-  the top's worst register-to-register path so far.
+  490 x 576 um and leaves the top's band below 52%.
+- Synthesis merges the sixteen per-tile reset registers into one.
 - Four of 30 and four of 20 mutants survive at each level;
   `runs/mutants.rst` gives a reading of each, which no proof has confirmed.
-
 
 ## Building and testing
 
@@ -100,8 +114,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff lock`, the bench and mutant checks of both levels, the
 tile's flow through global placement with the placement checks, the early
-sign-off of both levels and the floorplan check. `make signoff` builds the tile to GDS with its views and whole sign-off
-run, and the top as far as its flow goes today.
+sign-off of both levels and the floorplan check. `make signoff` builds both
+levels to GDS with their views, runs the whole sign-off of each and the
+project's own checks.
 `python3 model/gen_cases.py` rewrites the bench's cases in `tests/cases/`
 from the reference model, and `python3 model/test_model.py` runs the
 model's own tests.
