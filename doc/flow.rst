@@ -462,7 +462,9 @@ Detailed route and ECO
 ``route.tcl`` runs the detailed router for at most 20 passes. The finish
 starts from its database, or from ``eco.tcl``'s with ``make final-top
 TOP_ECO=1``. ``eco.tcl`` extracts the routed top, repairs setup and hold
-with the unchanged cells locked, and routes the changed nets again.
+with the unchanged cells locked, and routes the whole top again, globally
+and then in detail, because the detailed router of this build takes wires
+already in the database as obstacles. It has not been run on the top.
 
 Finish and GDS
 ~~~~~~~~~~~~~~
