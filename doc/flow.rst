@@ -442,9 +442,11 @@ was left, and a trial route put the pixel bus on M3 and M5 there (287,000
 overflow). ``grt.tcl`` gives the tiles a copy of their abstract without the
 M6 obstruction for the global route only, blocks M6 over them by a region
 adjustment instead, and swaps the real abstract back before the database is
-written. The adjustment leaves M6 open in a 1.2 um band inside each tile's
-west and east edges, and the detailed router's shorts against the tiles'
-obstruction lie in that band (``runs/furlong_route.rst``). Placement never
+written. The first routed top had M6 left open in a 1.2 um band inside each
+tile's west and east edges, and most of the detailed router's shorts against
+the tiles' obstruction lay in that band (``runs/furlong_route.rst``), so the
+adjustment now covers the whole tile. ``tile_routing_copy.tcl`` holds these
+steps for this stage and the ECO. Placement never
 buffers a pixel segment (the port nets are
 ``dont_touch``), because a repeater would be legalized into a channel off the
 bus column and the net would have to cross a tile sideways. The only pixel

@@ -71,7 +71,7 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(RUN_TOP) flow/furlong/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	@test -f $@
 
-$(TOP)/stamps/grt: $(TOP)/4_cts.odb flow/furlong/grt.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb flow/furlong/grt.tcl flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
@@ -86,7 +86,7 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	@test -f $@
 
 # Incremental repair of what the extracted routing still misses
-$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco

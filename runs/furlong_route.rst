@@ -142,7 +142,8 @@ the guides put wires there that short to the obstruction. A global route of
 the same clock tree database with that band closed had 254 overflow against
 298, so the chain pins stay reachable. Its detailed route was started and
 then stopped after 10 minutes to give the machine to the sign-off runs, so
-whether it removes the shorts is not known yet.
+whether it removes the shorts is not known yet. The global route stage now
+closes the band (``flow/furlong/tile_routing_copy.tcl``).
 
 Finish
 ------

@@ -71,51 +71,16 @@ foreach net [$block getNets] {
 }
 
 # Global route
-# The whole top is routed globally again, with the same routing copy of the
-# tile as in grt.tcl. In a trial, incremental routing during the repair
-# stopped on EST-0104 (inconsistent parasitics).
-set lef [open $tile_lef]
-set abstract [read $lef]
-close $lef
-regsub -all {furlong_tile} $abstract furlong_tile_grt abstract
-regsub {(\n\s*OBS\M.*?)\n\s*LAYER M6 ;\n\s*RECT[^\n]*} $abstract {\1} abstract
-set copy $build_dir/furlong_tile_eco.lef
-set file [open $copy w]
-puts -nonewline $file $abstract
-close $file
-read_lef $copy
-foreach corner {slow fast} view [list $tile_lib_ss $tile_lib_ff] {
-  set file [open $view]
-  set liberty [read $file]
-  close $file
-  regsub -all {furlong_tile} $liberty furlong_tile_grt liberty
-  set copy $build_dir/furlong_tile_eco_$corner.lib
-  set file [open $copy w]
-  puts -nonewline $file $liberty
-  close $file
-  read_liberty -corner $corner $copy
-}
-set tile_master [[ord::get_db] findMaster furlong_tile]
-set route_master [[ord::get_db] findMaster furlong_tile_grt]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $tile_master} continue
-  $inst swapMaster $route_master
-  set box [$inst getBBox]
-  set inset [expr {round($tile_edge_access * $dbu)}]
-  set_global_routing_region_adjustment [lmap value [list [expr {[$box xMin] + $inset}] \
-    [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]] \
-    {expr {double($value) / $dbu}}] -layer M6 -adjustment 1.0
-}
+# The whole top is routed globally again, with the tiles' routing copy as in
+# grt.tcl. In a trial, incremental routing during the repair stopped on
+# EST-0104 (inconsistent parasitics).
+source flow/furlong/tile_routing_copy.tcl
+use_tile_routing_copy
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt \
   -congestion_iterations $congestion_iterations -allow_congestion -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $route_master} {
-    $inst swapMaster $tile_master
-  }
-}
-odb::dbLib_destroy [$route_master getLib]
+restore_tile_abstract
 
 # Detailed route
 detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1

@@ -17,49 +17,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
-# Tiles
-# The global router takes the layer above a macro's top obstruction as
-# blocked too, which left no vertical layer over the tiles and put the pixel
-# bus on M3 and M5 there (287k overflow). During global routing the tiles
-# take a copy of their abstract without the M6 obstruction, and M6 is
-# blocked over them by adjustment instead, so that M7 stays free as it is.
-# The adjustment stops short of the tiles' west and east edges, where the
-# router reaches the chain pins.
-set lef [open $tile_lef]
-set abstract [read $lef]
-close $lef
-regsub -all {furlong_tile} $abstract furlong_tile_grt abstract
-regsub {(\n\s*OBS\M.*?)\n\s*LAYER M6 ;\n\s*RECT[^\n]*} $abstract {\1} abstract
-set copy $build_dir/furlong_tile_grt.lef
-set file [open $copy w]
-puts -nonewline $file $abstract
-close $file
-read_lef $copy
-
-# The timer needs a view of the routing copy with the same arcs.
-foreach corner {slow fast} view [list $tile_lib_ss $tile_lib_ff] {
-  set file [open $view]
-  set liberty [read $file]
-  close $file
-  regsub -all {furlong_tile} $liberty furlong_tile_grt liberty
-  set copy $build_dir/furlong_tile_grt_$corner.lib
-  set file [open $copy w]
-  puts -nonewline $file $liberty
-  close $file
-  read_liberty -corner $corner $copy
-}
-
-set tile_master [[ord::get_db] findMaster furlong_tile]
-set route_master [[ord::get_db] findMaster furlong_tile_grt]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $tile_master} continue
-  $inst swapMaster $route_master
-  set box [$inst getBBox]
-  set inset [expr {round($tile_edge_access * $dbu)}]
-  set_global_routing_region_adjustment [lmap value [list [expr {[$box xMin] + $inset}] \
-    [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]] \
-    {expr {double($value) / $dbu}}] -layer M6 -adjustment 1.0
-}
+# Tiles: their routing copy
+source flow/furlong/tile_routing_copy.tcl
+use_tile_routing_copy
 
 # Global route
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -81,12 +41,7 @@ if {$grt_repair} {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $route_master} {
-    $inst swapMaster $tile_master
-  }
-}
-odb::dbLib_destroy [$route_master getLib]
+restore_tile_abstract
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this reports nothing and

@@ -113,8 +113,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set lockup_hop_length 20.0
 # A BUFx4 ahead of an SRAM clock pin at SS
 set sram_buffer_delay 20.0
-# Global routing keeps M6 open this far inside a tile's edge for pin access.
-set tile_edge_access 1.2
 set congestion_iterations 10
 # Timing repair after global routing, with incremental rerouting of the
 # changed nets
