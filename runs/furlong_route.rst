@@ -182,3 +182,14 @@ this version           5_2       -         -         -         452       125
 this version           6_final   -75.9     -38.1     -         452       8
 =====================  ========  ========  ========  ========  ========  ========
 
+Pixel output repeaters
+----------------------
+
+Placement now puts a BUFx4 repeater in the south channel on each
+``pixel_out`` bit as well, and the output buffers after stage 3 become BUFx4.
+A placement of the same floorplan with that change, in a scratch folder,
+read worst setup +41.9 ps and hold +15.3 ps on ideal clocks and no slew
+miss, where the first version of the change, with BUFx2 output buffers, had
+one (348 ps at the south repeater of bit 0). The routed top above was built
+before this change.
+

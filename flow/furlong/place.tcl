@@ -38,61 +38,90 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 buffer_ports -inputs -outputs
 
 # Pixel bus repeaters
-# The SoC's driver reaches stage 1 over about 240 um of M7 across two tiles,
-# which gave 448 ps of slew at the input buffers at SS against the cells'
-# 320. Each pixel_in bit therefore gets a repeater in the channel between the
-# north tile rows, at its own x, so that the bit stays on its track. Four
-# rows of slots keep neighbouring repeaters apart.
-set north_bottoms {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "furlong_tile"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
-    dict set north_bottoms [$box yMin] [$box yMax]
-  }
-}
-set inner [lindex [lsort -integer [dict keys $north_bottoms]] 0]
-set channel_south [dict get $north_bottoms $inner]
-set channel_north [lindex [lsort -integer [dict keys $north_bottoms]] 1]
-set channel_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $channel_south + $macro_halo * $dbu && [$box yMax] <= $channel_north - $macro_halo * $dbu} {
-    lappend channel_rows [$box yMin]
-  }
-}
-set channel_rows [lrange [lsort -integer -unique $channel_rows] 0 3]
-if {[llength $channel_rows] < 4} {
-  error "pixel repeaters: the north channel has [llength $channel_rows] free rows"
-}
+# A pixel segment crosses two tiles, about 240 um of M7. Driven by the SoC's
+# driver, it gave 448 ps of slew at stage 1's input buffers at SS against the
+# cells' 320, and driven by a BUFx2 output buffer after stage 3, 1,254 ps at
+# the port and 76 ps of negative setup slack on the routed top. Each bit therefore gets a
+# repeater in the channel between the two tile rows that it crosses, at its
+# own x, so that it stays on its track. Four rows of slots keep neighbouring
+# repeaters apart.
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set pixel_inputs {}
-foreach bterm [$block getBTerms] {
-  if {[string match pixel_in_* [$bterm getName]]} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend pixel_inputs [list [$box xCenter] $bterm]
+proc add_pixel_repeaters {pattern side} {
+  global block dbu macro_halo repeater_master site_width
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "furlong_tile"} continue
+    set box [$inst getBBox]
+    if {$side eq "north" && [$box yMin] > $middle} {
+      dict set edges [$box yMin] [$box yMax]
+    } elseif {$side eq "south" && [$box yMax] < $middle} {
+      dict set edges [$box yMax] [$box yMin]
+    }
   }
-}
-set slot 0
-foreach entry [lsort -integer -index 0 $pixel_inputs] {
-  lassign $entry x bterm
-  set net [$bterm getNet]
-  set repeater [odb::dbInst_create $block $repeater_master pixel_repeater_$slot]
-  set x [expr {($x - [$repeater_master getWidth] / 2) / $site_width * $site_width}]
-  $repeater setLocation $x [lindex $channel_rows [expr {$slot % 4}]]
-  $repeater setPlacementStatus LOCKED
-  set output [odb::dbNet_create $block pixel_repeater_${slot}_net]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $output
+  # The channel lies between the inner row's outer edge and the outer row.
+  set rows [lsort -integer [dict keys $edges]]
+  if {$side eq "north"} {
+    set channel_low [dict get $edges [lindex $rows 0]]
+    set channel_high [lindex $rows 1]
+  } else {
+    set channel_low [lindex $rows 0]
+    set channel_high [dict get $edges [lindex $rows 1]]
   }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $output
-  $output setDoNotTouch 1
-  incr slot
+  set channel_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $channel_low + $macro_halo * $dbu && [$box yMax] <= $channel_high - $macro_halo * $dbu} {
+      lappend channel_rows [$box yMin]
+    }
+  }
+  set channel_rows [lrange [lsort -integer -unique $channel_rows] 0 3]
+  if {[llength $channel_rows] < 4} {
+    error "pixel repeaters: the $side channel has [llength $channel_rows] free rows"
+  }
+
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend ports [list [$box xCenter] $bterm]
+    }
+  }
+  set slot 0
+  foreach entry [lsort -integer -index 0 $ports] {
+    lassign $entry x bterm
+    set net [$bterm getNet]
+    set name pixel_repeater_${side}_$slot
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set x [expr {($x - [$repeater_master getWidth] / 2) / $site_width * $site_width}]
+    $repeater setLocation $x [lindex $channel_rows [expr {$slot % 4}]]
+    $repeater setPlacementStatus LOCKED
+    set inner [odb::dbNet_create $block ${name}_net]
+    # The port keeps its net, and the cells of the bus move to the new one.
+    # An output buffer becomes a BUFx4 as well, since it drives half the
+    # segment and its net is left alone by repair.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] swapMaster $repeater_master
+      }
+    }
+    if {$side eq "north"} {
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $inner
+    } else {
+      [$repeater findITerm A] connect $inner
+      [$repeater findITerm Y] connect $net
+    }
+    $inner setDoNotTouch 1
+    incr slot
+  }
+  puts "pixel repeaters: $slot in the $side channel"
 }
-puts "pixel repeaters: $slot in the north channel"
+add_pixel_repeaters pixel_in_* north
+add_pixel_repeaters pixel_out_* south
 
 # A pixel segment must run straight on M7 from its pin to its port buffer,
 # since nothing but M7 is free over the tiles. A repeater would be legalized
@@ -133,10 +162,13 @@ proc pixel_partner {buffer} {
 
 foreach bterm [$block getBTerms] {
   if {![string match pixel_* [$bterm getName]]} continue
+  # Past the channel repeater to the net of the port buffer
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
-    if {[string match pixel_repeater_* [[$iterm getInst] getName]]} {
-      set net [[[$iterm getInst] findITerm Y] getNet]
+    set repeater [$iterm getInst]
+    if {[string match pixel_repeater_* [$repeater getName]]} {
+      set other [expr {[[$iterm getMTerm] getName] eq "A" ? "Y" : "A"}]
+      set net [[$repeater findITerm $other] getNet]
     }
   }
   foreach iterm [$net getITerms] {
