@@ -123,11 +123,13 @@ stage 3 are placed beside their flops, and they and the flops are held while
 the rest is placed. The floorplan places the bus on every other track, and
 placement moves it to the free tracks once the power grid exists.
 
-The SoC's driver would reach stage 1 over about 240 um of M7, too far for the
-cells' 320 ps slew limit, so each ``pixel_in`` bit has a BUFx4 repeater in
-the channel between the two north tile rows, at the bit's own x. The 513
-repeaters stand in four rows of slots there. On the way out, the output
-buffer after stage 3 drives the south segment alone.
+A segment between a port and its stage crosses two tiles, about 240 um of
+M7, which is too far for the cells' 320 ps slew limit and for the
+``pixel_out`` budget. Each bit therefore has a BUFx4 repeater in the channel
+between the two tile rows that its segment crosses, north for ``pixel_in``
+and south for ``pixel_out``, at the bit's own x, and the output buffers after
+stage 3 are BUFx4 too. The 513 repeaters of each channel stand in four rows
+of slots.
 
 Pins
 ----

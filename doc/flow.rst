@@ -374,9 +374,12 @@ left about 50,000 overflow on M5, against about 300 with them.
 The SoC's driver reaches stage 1 of the pixel pipe over about 240 um of M7
 across two tiles. That gave 448 ps of slew at the input buffers at SS
 against the cells' limit of 320 ps, so every ``pixel_in`` bit gets a BUFx4 in
-the channel between the two north tile rows, at the bit's own x. The
+the channel between the two north tile rows, at the bit's own x. On the
+routed top the BUFx2 output buffers after stage 3 missed the ``pixel_out``
+budget by 75.9 ps over the same length, so every ``pixel_out`` bit now gets
+a BUFx4 in the south channel too, and the output buffers become BUFx4. The
 repeaters stand in four rows of slots so that neighbours never overlap, and
-the bit stays on its M7 track.
+each bit stays on its M7 track.
 
 Clock tree
 ~~~~~~~~~~
