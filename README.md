@@ -56,7 +56,7 @@ tile's sign-off run, which runs the whole bench.
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 066351a |
 | pixel bus | exactly three stages | three stages in every bench run; the final netlist check is open | 066351a |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | 452 router violations, DRC deck not run, missed | 066351a |
+| DRC, LVS, top | clean | 452 router violations, 14 LVS shorts, DRC deck not run, missed | 066351a |
 | static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top not judged yet | tile sign-off, 5d817a6 |
 
 RTL freeze is declared at commit 7733c49, the last change to `rtl/`. The
@@ -80,23 +80,29 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 
 - The top's detailed route ends with 452 router violations, mostly shorts to
   the tiles' obstruction within 1.3 um of their edges, where the global route
-  stage leaves M6 open. A global route with that band closed is no worse (254
-  overflow against 298); its detailed route has not been run.
+  stage left M6 open, and LVS finds 14 shorts, VDD to VSS among them. The
+  stage now blocks M6 over the whole tile (a global route with it had 254
+  overflow against 298); the top has not been routed again with it.
 - Top timing on the flow's extraction: `pixel_out` misses setup by 75.9 ps,
-  because each output buffer (BUFx2) drives about 240 um of M7 to the south
-  edge (design review B1). The output side needs repeaters in the south
-  channel like the input side. Hold misses by 38.1 ps at FF on the
-  descriptor inputs at the east edge. The ECO stage, which repairs on the
-  extracted layout and routes the top again, has not been run.
+  because each BUFx2 output buffer drove about 240 um of M7 to the south edge
+  (design review B1). Placement now adds repeaters in the south channel and
+  BUFx4 output buffers, which a placed trial met with +41.9 ps. Hold misses
+  by 38.1 ps at FF on the descriptor inputs at the east edge. The ECO stage,
+  which repairs on the extracted layout and routes the top again, has not
+  been run.
+- The top's gate-level bench fails from the all-ones start on the tiles'
+  sequencing assertion in every run, probably because the pipelined tile
+  reset starts deasserted; that is not confirmed yet.
 - The top's register skew is 198 ps at SS on the flow's clock report, against
   the 50 ps goal of `check-layout-targets`, and its band utilization is 46.7%
   against 52%.
 - `scan_out[64]` to `scan_out[67]` keep the RTL's tie-low buffer beside the
   stitched chain end, which the written netlist shows as a second driver.
-- The top's sign-off runs on the routed layout (`build/signoff_top`,
-  `build/signoff_top_rest`) had not finished at this commit, and the DRC deck
-  was left out. The scan shift, four-state reset and pixel bus checks and
-  the flat timing check have not been run on the top's final netlist.
+- The top's sign-off runs had not finished all checks at this commit, and the
+  DRC deck was left out. Scan shift passes through all 68 chains of the top's
+  final netlist. The four-state reset check was killed on it for memory
+  (Icarus, exit 137), and the pixel bus and flat timing checks have not been
+  run on it.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
   nearer 28,000 but breaks the 4,200-cycle matching goal, so two are kept
