@@ -31,5 +31,19 @@ a clock that goes to X turns a flop X unless its data is unchanged.
 between chains, a tile and a top output held at X, a fourth pixel stage and
 a skipped one), and each check failed on its own, as it must (848 s in all).
 
-Not done: the runs on the top's final netlist, which does not exist yet.
+On the top's final netlist (``build/furlong/6_final.v`` of the first routed
+top, 1.55 million instances with filler), with the tile's final netlist:
+
+==================  ===============================================  =====
+check               result                                           time
+==================  ===============================================  =====
+scan, top           PASS: chains 0 to 63 of 1,722, 64 to 66 of       247 s
+                    2,252, 67 of 86, none inverted
+reset, top          not judged: Icarus was killed while building     87 s
+                    (exit 137, 9.8 GB), with two sign-off runs
+                    sharing the memory
+pixel bus           PASS: 454 beats, 0 mismatches, 123 across         48 s
+                    resets
+==================  ===============================================  =====
+
 The scan check is two-state and does not see X on a scan path.
