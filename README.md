@@ -54,7 +54,7 @@ tile's sign-off run, which runs the whole bench.
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
 | clock, top | slew <= 60 ps, port registers within 30 ps | 674 ps insertion, 198 ps register skew at SS (flow report) | top finish, 066351a |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 066351a |
-| pixel bus | exactly three stages | three stages in every bench run; the final netlist check is open | 066351a |
+| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | 066351a |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
 | DRC, LVS, top | clean | 452 router violations, 14 LVS shorts, DRC deck not run, missed | 066351a |
 | static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top not judged yet | tile sign-off, 5d817a6 |
@@ -100,9 +100,9 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   stitched chain end, which the written netlist shows as a second driver.
 - The top's sign-off runs had not finished all checks at this commit, and the
   DRC deck was left out. Scan shift passes through all 68 chains of the top's
-  final netlist. The four-state reset check was killed on it for memory
-  (Icarus, exit 137), and the pixel bus and flat timing checks have not been
-  run on it.
+  final netlist, and the pixel bus check passes on it. The four-state reset
+  check was killed on it for memory (Icarus, exit 137), and flat timing has
+  not been run on the routed top.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
   nearer 28,000 but breaks the 4,200-cycle matching goal, so two are kept
