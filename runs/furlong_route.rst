@@ -193,3 +193,41 @@ miss, where the first version of the change, with BUFx2 output buffers, had
 one (348 ps at the south repeater of bit 0). The routed top above was built
 before this change.
 
+Sign-off runs of the routed top
+-------------------------------
+
+Two ``signoff run`` invocations read the routed top of commit 066351a
+without the DRC deck: the layout and timing checks into
+``build/signoff_top`` (6 jobs) and the function, LVS, power and IR checks
+into ``build/signoff_top_rest`` (4 jobs, 30 minutes, peak 20 GB). Both read
+the pending rows of the time, so a check that passed failed on its row. The
+tool's own lines::
+
+  fail drivers: 4 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[64], scan_out[65], scan_out[66], scan_out[67]
+  fail synth/test=workload: fails from ones: %Error: furlong_tile.sv:293: Assertion failed in furlong_tb.dut.u_g_tile[15].u_tile: 'assert' failed.
+  fail shorts: 14 shorts: VDD to VSS to _04065_ to _06728_, pixel_in_data[282] to stream_in_data[3488], ...
+  fail drop/VDD: 2.1774 % (at most 1.5), 15.2 mV at wire11331 (13.608, 503.82)
+  fail drop/VSS: 1.9733 % (at most 1.5), 13.8 mV at g_tile[13].u_tile (186.828, 60.243)
+
+=================  ====================================================
+check              result
+=================  ====================================================
+lock, design,      pass
+size, grid
+equiv, rtl         pass (scan_en = 0)
+bench, coverage,   pass
+mutants
+power              pass, 340 mW (each tile with its own run's 16.58 mW)
+antenna            the kit has no antenna rules
+structure          the tie buffers of scan_out[64] to [67] stay beside
+                   the stitched chain ends
+gatesim            fails from the all-ones start on the tiles'
+                   sequencing assertion, in all 24 runs
+lvs                14 shorts, from the router's violations
+ir                 2.18% on VDD, 1.97% on VSS, against 1.5%
+=================  ====================================================
+
+The layout and timing checks (placement, macros, routing, parasitics,
+timing, clocks, electrical, constraints) had not reported when this record
+was written, and the DRC deck was left out, so their figures are not here.
+

@@ -57,7 +57,7 @@ tile's sign-off run, which runs the whole bench.
 | pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | 066351a |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
 | DRC, LVS, top | clean | 452 router violations, 14 LVS shorts, DRC deck not run, missed | 066351a |
-| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top not judged yet | tile sign-off, 5d817a6 |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 2.18% VDD, 1.97% VSS, missed | tile sign-off 5d817a6, top sign-off 066351a |
 
 RTL freeze is declared at commit 7733c49, the last change to `rtl/`. The
 measured cell areas are 7,177.6 um2 for the tile, 6,308 um2 for the top's
@@ -93,6 +93,8 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - The top's gate-level bench fails from the all-ones start on the tiles'
   sequencing assertion in every run, probably because the pipelined tile
   reset starts deasserted; that is not confirmed yet.
+- The top's static IR drop is 2.18% on VDD and 1.97% on VSS against its
+  share of 1.5%, at 340 mW for the whole block.
 - The top's register skew is 198 ps at SS on the flow's clock report, against
   the 50 ps goal of `check-layout-targets`, and its band utilization is 46.7%
   against 52%.
