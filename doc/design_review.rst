@@ -173,4 +173,6 @@ Second review
      - serious
      - The top's IR analysis takes each tile's power from the tile's own
        workload run, on all sixteen instances, and fails without it.
-     - Top sign-off run (ir); not run yet.
+     - Top sign-off run (ir). On the first routed top each tile counted
+       with its own run's 16.58 mW, and the drop was 2.18% on VDD and 1.97%
+       on VSS against the top's 1.5% (``runs/furlong_route.rst``).
