@@ -227,7 +227,18 @@ lvs                14 shorts, from the router's violations
 ir                 2.18% on VDD, 1.97% on VSS, against 1.5%
 =================  ====================================================
 
-The layout and timing checks (placement, macros, routing, parasitics,
-timing, clocks, electrical, constraints) had not reported when this record
-was written, and the DRC deck was left out, so their figures are not here.
+The layout and timing run reported later (about 42 minutes for its
+timing checks). Placement, macros, parasitics, corners, sdc, constrained
+and exceptions pass. It reads, on the sign-off's own extraction::
+
+  fail setup/func/SS: -0.006498 ns (at least 0), pixel_in_data[327] to u_pixel_pipe.stage1_data[327]$_DFF_P_/D; 2 of 25052 endpoints miss
+  fail output_setup/func/SS: -0.051752 ns (at least 0), u_pixel_pipe.out_data[343]$_DFF_P_/QN to pixel_out_data[343]; 45 of 649 endpoints miss
+  fail hold/func/FF: -0.028731 ns (at least 0), u_stream_source.stream_data[111]$_DFF_P_/QN to u_stream_source.stream_query[23]$_SDFF_PN0_/SI; 242 of 25048 endpoints miss
+  fail port_skew/func/SS/core_clk: 0.074359 ns (at most 0.05), u_result_collector.in_data[0][25]$_DFF_P_/CLK at 0.7481, mean 0.6737; 106 of 1364 port registers over
+  fail slew/func/TT: 87.129 ps (at most 60), u_descriptor_bank1_odd.read_data[109]$_DFF_P_/CLK; 30 of 7104 pins over
+  fail slew/func/SS: 368 pins over; worst place7875/A 0.5429 ns (at most 0.32), output1421/Y 0.488 ns (at most 0.32)
+  fail unlisted/func: 81 crossings with no [[crossing]] entry
+
+The routing check and the DRC deck had not reported when this record was
+written.
 

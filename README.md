@@ -28,9 +28,8 @@ them shorts to the tiles' obstruction near the tile edges, so it is not
 clean (`runs/furlong_route.rst`). The RTL is frozen (`runs/rtl_freeze.rst`).
 
 The tile's figures come from its passing sign-off run at commit 5d817a6. The
-top's routed figures come from its finish stage (OpenRCX extraction, both
-corners) and the layout target check at commit 066351a; its sign-off runs
-on the routed top had not finished. Bench figures come from the
+top's routed figures come from its sign-off runs on the routed top of
+commit 066351a, without the DRC deck, and from the layout target check. Bench figures come from the
 tile's sign-off run, which runs the whole bench.
 
 | target | specification | measured | run |
@@ -38,8 +37,8 @@ tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, 5d817a6 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, 5d817a6 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, 5d817a6 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -75.9 ps on ten `pixel_out` ports, missed (flow extraction) | top finish, 066351a |
-| hold, top at FF | >= 0 | -38.1 ps on descriptor inputs, missed (flow extraction) | top finish, 066351a |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -6.5 ps (`pixel_in`), output setup -51.8 ps (`pixel_out`), missed | top sign-off, 066351a |
+| hold, top at FF | >= 0 | -28.7 ps, 242 endpoints, missed | top sign-off, 066351a |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, 5d817a6 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, 5d817a6 |
 | results bit-exact against the model | every word | every bench run passes | tile sign-off bench, 5d817a6 |
@@ -52,7 +51,7 @@ tile's sign-off run, which runs the whole bench.
 | utilization, top band | 52% | 46.7% | top finish, 066351a, missed |
 | SLVT share | <= 28% | 2.8% top, 3.7% tile | 066351a |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 30 ps | 674 ps insertion, 198 ps register skew at SS (flow report) | top finish, 066351a |
+| clock, top | slew <= 60 ps, port registers within 50 ps | 674 ps insertion, 87 ps slew at TT, port skew 74 ps, missed | top sign-off, 066351a |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 066351a |
 | pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | 066351a |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
@@ -87,7 +86,10 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   because each BUFx2 output buffer drove about 240 um of M7 to the south edge
   (design review B1). Placement now adds repeaters in the south channel and
   BUFx4 output buffers, which a placed trial met with +41.9 ps. Hold misses
-  by 38.1 ps at FF on the descriptor inputs at the east edge. The ECO stage,
+  by 38.1 ps at FF on the descriptor inputs at the east edge. The sign-off
+  run reads output setup -51.8 ps, setup -6.5 ps and hold -28.7 ps on 242
+  endpoints, port skew 74 ps against 50 and clock pin slew 87 ps against 60
+  at TT. The ECO stage,
   which repairs on the extracted layout and routes the top again, has not
   been run.
 - The top's gate-level bench fails from the all-ones start on the tiles'
@@ -100,8 +102,9 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   against 52%.
 - `scan_out[64]` to `scan_out[67]` keep the RTL's tie-low buffer beside the
   stitched chain end, which the written netlist shows as a second driver.
-- The top's sign-off runs had not finished all checks at this commit, and the
-  DRC deck was left out. Scan shift passes through all 68 chains of the top's
+- The top's configuration has no `[[crossing]]` entries yet (81 crossings
+  unlisted). The routing check of the top's sign-off run had not reported at
+  this commit, and the DRC deck was left out. Scan shift passes through all 68 chains of the top's
   final netlist, and the pixel bus check passes on it. The four-state reset
   check was killed on it for memory (Icarus, exit 137), and flat timing has
   not been run on the routed top.
