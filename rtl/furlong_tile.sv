@@ -288,14 +288,23 @@ module furlong_tile import furlong_pkg::*; (
   end
 
   // Sequencing checks
+  // They start at the first reset. Until then the flops hold their power-up
+  // state, and the top's reset pipeline takes four edges to reach the tile.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_n && correspondence_valid) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && reset_n && correspondence_valid) begin
       assert (!engine_solving);
     end
-    if (reset_n && sample_valid) begin
+    if (reset_seen && reset_n && sample_valid) begin
       assert (!hypothesis_pending);
     end
   end
+`endif
 
   // Scan chains are stitched in the flow
   assign scan_out = '0;
