@@ -38,6 +38,36 @@ gds = "build/furlong_tile/6_final.gds"
 report = "build/signoff_tile/report.json"
 lib = { slow = "build/furlong_tile/furlong_tile_ss.lib", typical = "build/furlong_tile/furlong_tile_tt.lib", fast = "build/furlong_tile/furlong_tile_ff.lib" }
 
+# Clock-domain crossings: the register bridge and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge", "u_register_bridge.request"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-flop furlong_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_first"]
+reason = "core_rst_n is asynchronous at the pin and passes a two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.sync_first"]
+reason = "cfg_rst_n is asynchronous at the pin and passes a two-flop synchronizer in cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.request_write", "u_register_bridge.request_address", "u_register_bridge.request_write_data"]
+to = ["u_register_bridge.access_write", "u_register_bridge.access_address", "u_register_bridge.access_write_data"]
+reason = "held in cfg_clk from the request until the acknowledge, and captured in core_clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.read_data"]
+to = ["u_register_bridge.reg_rdata"]
+reason = "held in core_clk after the access, and captured in cfg_clk on the synchronized acknowledge"
+
 # Lockup latches on the scan hops between branches of the clock tree
 [[allow]]
 what = "latch"
