@@ -48,6 +48,40 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Removes a net that has no load left, with the cells that drove only it,
+# back through their inputs
+proc remove_dead_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$iterm isSpecial] || [$other getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        lappend inputs $other
+      } elseif {[$iterm isOutputSignal]} {
+        set used 1
+      }
+    }
+    if {$used} continue
+    puts "Scan stitch: [$driver getName] ([[$driver getMaster] getName]) drove only a tied scan output"
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      remove_dead_driver $input
+    }
+  }
+}
+
 foreach {clock chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
   set flops [lsort -integer -index 1 [lsort -integer -index 2 [dict get $domains $clock]]]
   set flops [lmap entry $flops {lindex $entry 0}]
@@ -73,9 +107,15 @@ foreach {clock chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
       set previous [output_net $flop QN]
     }
 
-    # The RTL ties the scan output low until the chain exists
+    # The RTL ties the scan output low until the chain exists. The tie and
+    # its buffer go with the old net, or the netlist keeps them as a second
+    # driver of the port.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
     $scan_out disconnect
+    if {$tied ne "NULL"} {
+      remove_dead_driver $tied
+    }
     $scan_out connect $previous
     puts "Scan chain $chain on $clock: [llength $members] flops"
   }
