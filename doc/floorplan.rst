@@ -139,16 +139,17 @@ interface           edge  layer   place
 ==================  ====  ======  ==============================================
 pixel_in_*          N     M7      at the centre, bit by bit on free tracks
 pixel_out_*         S     M7      at the same x as the matching pixel_in bit
-desc_*              E     M4, M6  within the band
-homography_*        E     M4, M6  within the band
-reg_*               W     M4, M6  within the band
-clocks, resets      W     M4, M6  within the band
-scan_*              W     M4, M6  within the band
+desc_*              E     M4      within the band
+homography_*        E     M4      within the band
+reg_*               W     M4      within the band
+clocks, resets      W     M4      within the band
+scan_*              W     M4      within the band
 ==================  ====  ======  ==============================================
 
 Every pixel bit runs straight from its north pin through its three flops to
 its south pin. The other pins are placed by the pin placer within their edge
-once the cells have been placed.
+once the cells have been placed. They stay off M6, where the first route
+put pins beside the band's M6 power straps and broke their spacing.
 
 Power grid
 ----------
@@ -162,6 +163,15 @@ M6 strap would leave M7 walled off every 2.7 um. The script reads the strap
 pattern from the abstract and sets it up once for the upright rows and once
 for the rows flipped about the x axis.
 
+A tile's VDD and VSS pin straps come in pairs only 0.096 um apart, so the M8
+straps right above them cannot be wider than the pins. With those alone the
+first routed top had 2.18% of static drop, most of it along the thin M8 over
+the tiles and along M9 between bumps. Each gap between two pairs therefore
+also takes a 1.6 um M8 strap, VDD and VSS in turn, which the M7 straps join
+to the pins. A second set of M9 straps, without bumps, lies halfway between
+the bumped ones. Wider M9 straps were tried first, and left channels between
+the tiles that pdngen could not repair.
+
 =====  ======  =========  ====================================================
 layer  width   pitch      use
 =====  ======  =========  ====================================================
@@ -171,11 +181,14 @@ M6     0.288   5.4        straps between the tiles and in the band
 M7     0.544   10.8       straps everywhere, over the tiles on their own grid
 M8     1.6     10.8       straps outside the tiles
 M8     0.288   5.4        over each tile's M6 straps
+M8     1.6     10.8       over the tiles, between the pin strap pairs
 M9     1.6     50         each rail every 50 um, at the bump sites; block pins
+M9     1.6     50         each rail every 50 um, halfway between, no bumps
 =====  ======  =========  ====================================================
 
-The pitch is that of one rail. VDD and VSS straps alternate, so on M9 a strap
-of either rail lands every 25 um. The connects from M6 to M7 use a cut pitch
+The pitch is that of one rail. On the bumped M9 straps VSS lies at
+x = 10 + 50i and VDD at x = 35 + 50i, and the others add VDD at 22.5 + 50i
+and VSS at 47.5 + 50i. The connects from M6 to M7 use a cut pitch
 of 0.078 um and those from M8 to M9 one of 0.114 um, because pdngen's default
 arrays break the V6 and V8 spacing. M8 and M9 get the resistances of the
 extraction rules (8.4e-3 and 8.9e-3 kohm/um), which the platform leaves out.

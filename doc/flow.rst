@@ -389,7 +389,10 @@ and it balances that tree against the insertion delay in the tiles' Liberty
 view. ``cts.tcl`` therefore takes the macro clock pins off the clock before it
 builds the register tree (``-no_insertion_delay``, clock wires estimated on
 M5, leaf clusters of at most 20 flops within 30 um), and hangs them on
-afterwards.
+afterwards. The builder puts each leaf buffer at the mean of its flops, so a
+few flops away from the rest of a cluster saw 87 ps of clock slew at TT in
+the first routed top, against the SDC's 60 ps. Each leaf buffer is moved to
+the middle of its flops' bounding box before the tree is legalized.
 
 The tile pins lie on four rows (the two channels and the band's two edges)
 at the four column centres, so they get a hand-built H-tree of LVT BUFx12
@@ -432,7 +435,13 @@ the flops.
 
 Then the functional SDC is read again, so that the port budgets count from
 the registers' mean arrival, and setup and hold are repaired at both corners
-(15 ps of hold margin) before detailed placement. Every port input has a hold
+(15 ps of hold margin) before detailed placement. The first routed top
+missed hold at FF by up to 28.7 ps on 242 endpoints, 182 of them descriptor
+port registers and most others in the stream source behind the descriptor
+read registers, whose clocks came out later after routing than estimated.
+Those registers (the port input registers, the stream source and the read
+registers) get 20 ps more hold uncertainty while hold is repaired. A 30 ps
+margin everywhere took 13,782 hold buffers, three times as many. Every port input has a hold
 budget of 0 ps at the mean, against about 45 ps of derate on a 450 ps tree
 at FF, so most of the hold buffers sit on the port inputs.
 

@@ -141,6 +141,24 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 connect_pin [get_nets [$core_clock_net getName]] clock_tile_root/A
 set_propagated_clock [all_clocks]
 
+# Leaf buffers
+# The builder puts a leaf buffer at the mean of its registers, so a few
+# registers away from the rest got 87 ps of clock slew at TT against 60. Each
+# leaf buffer moves to the middle of its registers' bounding box.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set sinks [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]}
+  }]
+  if {![llength $sinks]} continue
+  set xs [lmap box $sinks {$box xCenter}]
+  set ys [lmap box $sinks {$box yCenter}]
+  set master [$inst getMaster]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+}
+
 # The tree's buffers are legalized before any arrival is measured, since
 # leaves displaced from an SRAM's footprint came out 50 ps later.
 detailed_placement -max_displacement {100 100}
@@ -429,9 +447,31 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # Every port input has a hold budget of 0 ps at the mean arrival, against
 # about 45 ps of derate on the tree at FF, so the port registers need many
 # hold buffers.
+# The first routed layout missed hold at FF by up to 28.7 ps on 242
+# endpoints: 182 descriptor port registers, and the stream source behind the
+# descriptor read registers, whose clocks routing made later than estimated.
+# Those registers get 20 ps more hold margin, through the hold uncertainty
+# of their clock pins during the repair. A 30 ps margin everywhere took
+# 13,782 buffers.
+set late_registers [get_cells -of_objects [get_fanout -from [get_ports {desc_* homography_ready pixel_in_*}] \
+  -endpoints_only -flat]]
+foreach pattern {u_stream_source.* u_descriptor_bank*.read_data*} {
+  set late_registers [concat $late_registers [get_cells $pattern]]
+}
+set late_clock_pins {}
+foreach cell $late_registers {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend late_clock_pins $pin
+    }
+  }
+}
+puts "hold repair: [llength $late_clock_pins] registers with 20 ps more margin"
+set_clock_uncertainty -hold 0.028 $late_clock_pins
 set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before}]
+unset_clock_uncertainty -hold $late_clock_pins
 repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement -max_displacement {100 100}
 check_placement -verbose

@@ -27,6 +27,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch /
   -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset 10.0
+# A second pair of M9 straps, without bumps, halves the run along M9 to the
+# bumped ones. Wider straps instead left channels between the tiles that
+# pdngen could not repair.
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 22.5 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -100,6 +105,12 @@ foreach name {tiles_upright tiles_flipped} orients {{R0 MY} {MX R180}} pattern [
     -pitch $m7_pitch -offset 2.0
   add_pdn_stripe -grid $name -layer M8 -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -starts_with $first
+  # The pin straps come in pairs 0.1 um apart, so the M8 straps above them
+  # cannot be wider. At 0.288 um they carried most of the top's drop, so each
+  # gap between pairs takes a wide M8 strap too, the rails in turn, which the
+  # M7 straps join to the tile's pins.
+  add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing [expr {$pitch - $m8_width}] \
+    -pitch [expr {2 * $pitch}] -offset [expr {$offset + ($pitch + $width + $spacing) / 2}] -starts_with $first
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
   add_pdn_connect -grid $name -layers {M7 M8}
   # V8 cuts need wider spacing than pdngen's default array.

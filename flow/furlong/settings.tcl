@@ -59,7 +59,9 @@ set sram_gap 2.0
 # The pixel column takes the 513 bus bits, two M7 tracks apart on the tracks
 # the power straps leave free, about 82 um.
 set pixel_column_width 86.0
-set io_hor_layers {M4 M6}
+# Edge pins on M6 met the M6 power straps at the east edge (12 spacing
+# errors in the first route), so they use M4 alone.
+set io_hor_layers {M4}
 set io_ver_layer M7
 set tap_distance 25
 
