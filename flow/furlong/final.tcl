@@ -32,7 +32,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 # router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+# The netlist leaves out fillers and taps, 1.49 million of its 1.55 million
+# instances, as the tile's does.
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
 
 # Timing at both corners, each from its own extraction
