@@ -48,3 +48,23 @@ die                      490.158 x 576.450 um
 die area                 282,552 um2
 height / width           1.18
 =======================  ===============================
+
+Changes after the freeze
+------------------------
+
+``rtl/furlong_tile.sv`` (commit b16edd7). The top's gate-level runs in the
+sign-off's ``gatesim`` check failed at the first clock edge of every run from
+the all-ones and the random start states, on the tile's sequencing
+assertion::
+
+    [1000] %Error: furlong_tile.sv:293: Assertion failed in furlong_tb.dut.u_g_tile[15].u_tile: 'assert' failed.
+
+A tile sees its reset four edges after the top's reset pin, through the
+synchronizer and the reset pipeline, and until then its flops hold their
+start state, in which a correspondence can be valid while the engine is
+solving. The two assertions now wait for the tile's first reset, in code
+that synthesis does not read (``ifndef SYNTHESIS``). The tile's synthesized
+netlist is byte for byte the same as before, so no stage after synthesis
+changes. ``signoff run --only gatesim`` on the top then passed every run
+from ones and three random starts, on the synthesized and the routed
+netlist, and the tile's whole sign-off run passed again.
