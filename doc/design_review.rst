@@ -92,7 +92,10 @@ First review
        three-cycle check. On the routed top's extraction ``pixel_out``
        misses setup by 75.9 ps, because its BUFx2 output buffer drives about
        240 um of M7 (``runs/furlong_route.rst``). The latency cancels as
-       planned. The three-cycle check has not been run on the final netlist.
+       planned. With repeaters in the south channel and BUFx4 output
+       buffers, the second routed top meets output setup on every
+       ``pixel_out`` port in its sign-off run, and the three-cycle check
+       passes on its final netlist (``runs/furlong_route2.rst``).
    * - B2
      - Four 86.4 um columns left no room for the turn and entry strips.
      - serious
@@ -100,7 +103,8 @@ First review
      - The top's global route in the strips, and the floorplan check in CI.
        The floorplan check passes the strips, and the top's global route
        has no overflow in them (298 in all, along the band's edges and over
-       tiles 1 and 9).
+       tiles 1 and 9; 151 on the second route, at the ends of the channel
+       between columns 3 and 4).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
@@ -109,6 +113,9 @@ First review
        count in the run record. The tree lands the SRAM clock pins 22 to
        41 ps ahead of their launching registers, and hold repair put 82
        buffers ahead of the 1,498 SRAM input pins (``runs/furlong_route.rst``).
+       On the second route the tree lands them 23 to 67 ps ahead of the
+       register mean, and no SRAM input pin is among the hold misses of its
+       sign-off run.
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -119,7 +126,11 @@ First review
        worst hold at SS is +7.5 ps at a chain input (``stream_in_data[259]``)
        and the worst at FF is +5.8 ps inside the engine. The flat run on the
        routed top is not done yet; on the top after its first clock tree it
-       read +2.0 ps at FF on the worst hop (tile 12 to 13).
+       read +2.0 ps at FF on the worst hop (tile 12 to 13). On the second
+       routed top the flat run misses hold at FF on four hops, worst
+       -36.6 ps from tile 5 to tile 6 and -31.3 ps on the result hop from
+       tile 2 to tile 1 (``runs/furlong_route2.rst``), so the tile pins'
+       skew on the routed top is larger than the margin covers.
 
 Second review
 -------------
@@ -175,4 +186,7 @@ Second review
        workload run, on all sixteen instances, and fails without it.
      - Top sign-off run (ir). On the first routed top each tile counted
        with its own run's 16.58 mW, and the drop was 2.18% on VDD and 1.97%
-       on VSS against the top's 1.5% (``runs/furlong_route.rst``).
+       on VSS against the top's 1.5% (``runs/furlong_route.rst``). With
+       wide M8 straps over the tiles and a second set of M9 straps, the
+       second routed top reads 1.85% on VDD, worst in the west strip, and
+       VSS within 1.5% (``runs/furlong_route2.rst``).
