@@ -5,7 +5,8 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C)
 with 5% derates and the specified uncertainty. Placement rows use ideal
 clocks and placement parasitics, so they are estimates. The routed tile's row
 comes from its whole sign-off run on extracted parasitics. Hold is the worst
-hold slack, at FF for the tile and at SS for the top. A dash marks a stage
+hold slack, at FF for the tile and the top's clock tree and routed rows, and
+at SS for the top's placement rows. A dash marks a stage
 that the run did not reach. Area is the cell area without taps and filler.
 
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
@@ -22,6 +23,7 @@ tile, slew margin route   5d817a6    GDS, PASS     0         0         +18.7    
 top, tile H-tree          861d121    clock tree    0         0         +25.1     +14.6     -      -            6,308
 top, global route         861d121    global route  0         0         +26.0     -39.1     298    -            6,308
 top, first route          066351a    GDS, views    -75.9     -2,347    -75.9     -38.1     298    452 router   6,308
+top, second route         033dfc5    GDS, views    -8.3      -8.3      -8.3      -36.0     151    123 router   5,643
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -41,6 +43,9 @@ Records:
 * ``furlong_route.rst``: the top's clock tree, global and detailed routing
   and finish, with the picture ``furlong_route.png`` (M5, M6, M7 and M9 from
   the GDS, made by ``flow/furlong/route_picture.py``).
+* ``furlong_route2.rst``: the top's second route, with the grid, pin,
+  clock tree and scan fixes from the first, its sign-off runs and own
+  checks, and the picture ``furlong_route2.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.
