@@ -172,6 +172,13 @@ to the pins. A second set of M9 straps, without bumps, lies halfway between
 the bumped ones. Wider M9 straps were tried first, and left channels between
 the tiles that pdngen could not repair.
 
+Each strip holds one bumped M9 strap, VSS in the west strip and VDD in the
+east one. In the second routed top the west strip's cells reached VDD only
+down M7 from the band, and the drop rose with the distance from it to
+12.9 mV at the strip's north end, against 10.5 mV for 1.5%. So each strip also
+gets a full-height M9 strap of the other rail, 6 um inside the bumped one
+(VDD at x = 4 and VSS at x = 479).
+
 =====  ======  =========  ====================================================
 layer  width   pitch      use
 =====  ======  =========  ====================================================
@@ -184,6 +191,7 @@ M8     0.288   5.4        over each tile's M6 straps
 M8     1.6     10.8       over the tiles, between the pin strap pairs
 M9     1.6     50         each rail every 50 um, at the bump sites; block pins
 M9     1.6     50         each rail every 50 um, halfway between, no bumps
+M9     1.6     -          the other rail in each strip, no bumps
 =====  ======  =========  ====================================================
 
 The pitch is that of one rail. On the bumped M9 straps VSS lies at
@@ -201,7 +209,15 @@ density of 62%, after a first pass that gives the scan flops their rough
 places for stitching. Chains 64 to 66 take the ``core_clk`` flops and chain 67
 the ``cfg_clk`` flops, in snake order by location, and no chain ends on a
 synchronizer's first stage. Synthesis leaves one tie cell of each kind, so
-each load gets its own. The flow then repairs slew, capacitance and setup and
+each load gets its own.
+
+The channels between tile columns carry the chain hops from pin to pin on M4
+and M6, and take no cells. In the second routed top, legalization had moved
+repeaters from the crowded east end of the band into the channel between
+columns 3 and 4, and 99 of the router's 123 violations were shorts to the
+tiles beside them. Placement blockages now cover every such channel between
+its row end caps, and 1.7 um of each strip beside a tile's pin edge, where
+the router reaches the stream pins of the chain turn and entry. The flow then repairs slew, capacitance and setup and
 legalizes. Timing is reported at SS with the functional constraints, which
 carry the 5% derates and the real clock uncertainty.
 

@@ -340,14 +340,15 @@ Top stages
 
 The top's stages read the tile's LEF, its Liberty at SS and FF and its latest
 clock report from ``build/furlong_tile/``, so a new tile view changes the
-stamps and the top is built again from the floorplan. They run on 4 threads
-(``TOP_THREADS``) while the tile's flow runs beside them.
+stamps and the top is built again from the floorplan. They run on 8 threads
+(``TOP_THREADS``), and the detailed route, which runs alone, on 14
+(``ROUTE_THREADS``). A run repeats exactly only at the same thread count.
 
 ===========================  ==============================  =============================
 target                       result                          script
 ===========================  ==============================  =============================
-``make cts-top``             ``4_cts.odb``                   ``cts.tcl``, ``scan_lockup.tcl``
-``make grt-top``             ``5_1_grt.odb``                 ``grt.tcl``
+``make cts-top``             ``4_cts.odb``                   ``cts.tcl``, ``scan_lockup.tcl``, ``clock_edits.tcl``
+``make grt-top``             ``5_1_grt.odb``                 ``grt.tcl``, ``clock_edits.tcl``
 ``make route-top``           ``5_2_route.odb``               ``route.tcl``
 ``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
@@ -401,7 +402,13 @@ the band's centre, splits to the band's north and south edges, runs along
 each edge to the centre of each column pair and then to each column. A
 column buffer drives the leaf of the inner tile beside it and, over M7
 across the inner tile, the leaf of the outer tile in the channel. Each tile
-pin has a leaf of its own.
+pin has a leaf of its own. The trunk nets of every clock tree route on M6
+and M7 alone (``min_clock_layer``). On M4 to M7 the router put some of the
+tile tree's edge branches on M4 and others on M6, and the routed tile pins of
+the second top spread over 75 ps. M5 to M7 was tried as well and gave 1,001
+overflow on the first global route against 275, and its latest registers
+came 178 ps after the mean at FF on the global routes, against 137 ps on M6
+and M7.
 
 A tile pin must arrive ahead of the top's mean register arrival by the
 tile's mean insertion delay, which comes from the tile's latest clock
@@ -464,10 +471,19 @@ buffers a pixel segment (the port nets are
 bus column and the net would have to cross a tile sideways. The only pixel
 repeaters are the ones that placement puts in the north channel itself.
 
-Setup and hold are then repaired on the global route's parasitics, and the
-design is routed globally again. With incremental rerouting, hold repair
-had not finished its first iteration after 25 minutes, so the whole route is
-repeated instead (about 6 minutes). ASAP7's technology LEF has no antenna
+Setup is then repaired on the global route's parasitics in two rounds, each
+followed by a new global route of the whole design (about 4 minutes each).
+With incremental rerouting, setup repair had not finished its first
+iteration after 15 minutes, and hold repair not after 25, so hold is left
+to the tree stage's margins.
+
+Last, the tile clock pins are measured on the global routes and balanced
+again with the tree stage's BUFx4 delay buffers (``balance_tile_pins`` in
+``clock_edits.tcl``), one for each 32 ps or so that a pin is early, and
+one taken out for each 32 ps that it is late. Only those nets are routed
+again, incrementally. The global routes had predicted the second top's
+outliers: tiles 1 and 6 came out 50 ps after their neighbours there, and 64
+to 66 ps after them on the routed layout. ASAP7's technology LEF has no antenna
 rules, so ``check_antennas`` runs and no diode is inserted.
 
 Detailed route and ECO
@@ -479,6 +495,14 @@ TOP_ECO=1``. ``eco.tcl`` extracts the routed top, repairs setup and hold
 with the unchanged cells locked, and routes the whole top again, globally
 and then in detail, because the detailed router of this build takes wires
 already in the database as obstacles. It has not been run on the top.
+
+A lighter ECO was tried on the second routed top and dropped. It kept the
+wires of the nets that the repair left alone: repair added 1,849 hold
+buffers and 62 slew buffers, the 3,239 nets that they touched lost their
+wires and got new global routes, and the detailed router then reported 1.46
+million violations 60% of the way through its first pass, so the run was
+stopped. Global routing of those nets by ``global_route -start_incremental``
+on the routed database had not finished after 35 minutes on one thread.
 
 Finish and GDS
 ~~~~~~~~~~~~~~

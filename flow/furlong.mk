@@ -62,7 +62,7 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 	@test -f $@
 
 # Clock tree, lockup latches and repair at both corners
-$(TOP)/stamps/cts: $(TOP)/3_place.odb flow/furlong/cts.tcl flow/furlong/scan_lockup.tcl $(TOP_TIMING) \
+$(TOP)/stamps/cts: $(TOP)/3_place.odb flow/furlong/cts.tcl flow/furlong/clock_edits.tcl flow/furlong/scan_lockup.tcl $(TOP_TIMING) \
     $(TILE_CLOCK_REPORT) $(TOP_STAGE) FORCE
 	$(call stamp)
 
@@ -71,18 +71,22 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(RUN_TOP) flow/furlong/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	@test -f $@
 
-$(TOP)/stamps/grt: $(TOP)/4_cts.odb flow/furlong/grt.tcl flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb flow/furlong/grt.tcl flow/furlong/clock_edits.tcl flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(RUN_TOP) flow/furlong/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 	@test -f $@
 
+# The detailed route runs alone, on 14 threads, pinned like the others.
+ROUTE_THREADS ?= 14
+
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/furlong/route.tcl $(TOP_STAGE) FORCE
-	$(call stamp)
+	$(call stamp,$(ROUTE_THREADS))
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	$(RUN_TOP) flow/furlong/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
+	$(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  flow/furlong/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 	@test -f $@
 
 # Incremental repair of what the extracted routing still misses

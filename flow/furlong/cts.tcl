@@ -164,52 +164,11 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 
-# Arrivals in ps at a corner, midway between early and late
-proc arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $times core_clk $corner]} {
-    return ""
-  }
-  return [expr {[dict get $times core_clk $corner] * 1e12}]
-}
-
-# A macro clock pin's own arrival carries the tags of exceptions that start
-# at the clock, so its driver's output stands in for it.
-proc tree_arrival {pin corner} {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  return [arrival $driver $corner]
-}
-
-proc register_mean {corner} {
-  return [expr {[mean_clock_arrival core_clk $corner] * 1.0}]
-}
+source flow/furlong/clock_edits.tcl
 
 set ::clock_tree_built 1
 set mean_slow [register_mean slow]
 puts [format "register tree: mean arrival %.1f ps at SS, %.1f ps at FF" $mean_slow [register_mean fast]]
-
-# A clock buffer ahead of the given loads of a net
-proc add_delay_buffer {name net loads x y} {
-  make_instance $name $::clock_delay_buffer
-  make_net ${name}_out
-  connect_pin $net $name/A
-  set output ""
-  foreach candidate [get_nets ${name}_out*] {
-    set output $candidate
-  }
-  foreach load $loads {
-    disconnect_pin $net $load
-    connect_pin $output $load
-  }
-  connect_pin $output $name/Y
-  set inst [$::block findInst $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [[$inst findITerm Y] getNet] setSigType CLOCK
-  return $output
-}
 
 # SRAMs
 # Each SRAM clock pin is hung on the tree net whose arrival is nearest to
@@ -346,33 +305,12 @@ puts [format "register tree delayed by %d buffers, tiles late by at most %.1f ps
 
 # Early tiles get a chain of delay buffers ahead of their leaf buffer, sized
 # from the register tree's delay buffer, then corrected once.
-set mean_slow [register_mean slow]
 set step [expr {$step > 0 ? $step : 24.0}]
 for {set pass 0} {$pass < 2} {incr pass} {
-  set early {}
-  foreach tile $tiles {
-    dict set early $tile [expr {$mean_slow - [tree_arrival [get_pins [$tile getName]/core_clk] slow] - $insertion_slow}]
-  }
-  dict for {tile time} $early {
-    if {$time < $step / 2} continue
-    set name [$tile getName]
-    set box [[$tile findITerm core_clk] getBBox]
-    for {set index 0} {$index < round($time / $step)} {incr index} {
-      set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/core_clk]] \
-        -filter "direction == output"]]
-      set input [get_pins -of_objects $leaf -filter "direction == input"]
-      add_delay_buffer clock_tile_delay_[$tile getId]_${pass}_$index [get_nets -of_objects $input] $input \
-        [$box xCenter] [$box yCenter]
-    }
-  }
+  balance_tile_pins $tiles $insertion_slow $step $pass
   estimate_parasitics -placement
 }
-foreach tile $tiles {
-  set name [$tile getName]
-  puts [format "%s: pin at %.1f ps (SS), %.1f ps (FF)" $name \
-    [tree_arrival [get_pins $name/core_clk] slow] [tree_arrival [get_pins $name/core_clk] fast]]
-}
-puts [format "register tree: mean arrival %.1f ps at SS, %.1f ps at FF" [register_mean slow] [register_mean fast]]
+report_tile_pins $tiles
 
 # Port registers
 # The registers behind desc_*, homography_* and pixel_* must stay within

@@ -26,20 +26,54 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -congestion_iterations $congestion_iterations \
   -allow_congestion -verbose
 
+# Tile clock pins on the global routes
+# The tree stage balances the tile pins on estimated wires. On the routes,
+# the second layout's pins spread from 433.5 to 490.5 ps at SS, and the
+# routed result kept that spread within 15 ps, so the pins are balanced
+# again here by the tree stage's delay buffers.
+source flow/furlong/clock_edits.tcl
+estimate_parasitics -global_routing
+set tiles [lmap cell [get_cells -filter "ref_name =~ furlong_tile*"] {sta::sta_to_db_inst $cell}]
+set insertion_slow [lindex [tile_insertion $tile_reports] 0]
+report_tile_pins $tiles
+set step 24.0
+set delay_buffers [get_cells -quiet clock_tile_delay_*]
+if {[llength $delay_buffers]} {
+  set buffer [get_full_name [lindex $delay_buffers 0]]
+  set step [expr {[arrival [get_pins $buffer/Y] slow] - [arrival [get_pins $buffer/A] slow]}]
+}
+set clock_changes [balance_tile_pins $tiles $insertion_slow $step grt]
+puts [format "tile pins: %d delay buffers added or removed, %.1f ps each" $clock_changes $step]
+
+# The whole design is routed again. Incremental routing of the new nets
+# stopped on GRT-0232 (congestion) after 25 minutes. The estimate on
+# placement first gives the edited nets parasitics, without which the setup
+# repair below stopped on EST-0104.
+estimate_parasitics -placement
+detailed_placement -max_displacement {100 100}
+global_route -congestion_report_file $build_dir/reports/5_1_congestion_clock.rpt \
+  -congestion_iterations $congestion_iterations -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_tile_pins $tiles
+
 # Setup repair with routed parasitics
 # Hold repair is left to the ECO on the extracted layout: on these
-# parasitics it had not finished its first iteration after 25 minutes. The
-# design is routed again only where setup repair changed it.
+# parasitics it had not finished its first iteration after 25 minutes.
+# Repair with incremental routing had not finished its first iteration after
+# 15 minutes either, so the whole design is routed again after each of two
+# rounds of repair.
 if {$grt_repair} {
-  estimate_parasitics -global_routing
-  set cells_before [llength [get_cells *]]
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  if {[llength [get_cells *]] != $cells_before} {
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 10 -repair_tns 100
     detailed_placement -max_displacement {100 100}
-    global_route -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt \
+    global_route -congestion_report_file $build_dir/reports/5_1_congestion_repair$round.rpt \
       -congestion_iterations $congestion_iterations -allow_congestion -verbose
   }
 }
+
+estimate_parasitics -global_routing
+report_tile_pins $tiles
 
 restore_tile_abstract
 

@@ -32,6 +32,17 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 # pdngen could not repair.
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset 22.5 -starts_with POWER
+# Each strip beside the tiles holds one bumped M9 strap, VSS in the west and
+# VDD in the east. The other rail reached the strip's cells only down M7 from
+# the band, 12.9 mV at the west strip's north end against 10.5, so each strip
+# gets a full strap of it, 6 um inside the bumped one.
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set east_bumped [expr {10.0 + 25 * int(($die_width - 10.0 - $m9_width) / 25)}]
+set east_rail [expr {int(($east_bumped - 10.0) / 25) % 2 ? "VSS" : "VDD"}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 4.0 -number_of_straps 1 \
+  -nets VDD
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$east_bumped - 6.0}] \
+  -number_of_straps 1 -nets $east_rail
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

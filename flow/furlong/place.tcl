@@ -24,6 +24,47 @@ set_dont_use $dont_use_cells
 # Pixel bus on the M7 tracks that the power grid leaves free over the tiles
 source flow/furlong/pixel_pipe.tcl
 
+# Keep-outs beside the tiles
+# The channels between tile columns carry the chain hops pin to pin on M4 and
+# M6. Repeaters that legalization moved there from the crowded east end of
+# the band left the router no room around them, and it shorted their wires
+# to the tiles (99 of the second route's 123 violations). The channels take
+# no cells, and the strips keep 3 um free beside the tiles' pin edges.
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "furlong_tile"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set die_right [[$block getDieArea] xMax]
+set pin_keepout [expr {round(3.0 * $dbu)}]
+# The row end caps, a halo and a site or two away from the tiles, stay
+# outside the keep-outs.
+set end_cap [expr {round(($macro_halo + 0.3) * $dbu)}]
+set keepouts 0
+foreach west $tile_boxes {
+  foreach east $tile_boxes {
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    set bottom [expr {max([$west yMin], [$east yMin])}]
+    set top [expr {min([$west yMax], [$east yMax])}]
+    if {$gap > 0 && $gap < 2 * $strip_width * $dbu && $top > $bottom} {
+      odb::dbBlockage_create $block [expr {[$west xMax] + $end_cap}] $bottom [expr {[$east xMin] - $end_cap}] $top
+      incr keepouts
+    }
+  }
+  if {[$west xMin] < 2 * $strip_width * $dbu} {
+    odb::dbBlockage_create $block [expr {[$west xMin] - $pin_keepout}] [$west yMin] [expr {[$west xMin] - $end_cap}] \
+      [$west yMax]
+    incr keepouts
+  }
+  if {$die_right - [$west xMax] < 2 * $strip_width * $dbu} {
+    odb::dbBlockage_create $block [expr {[$west xMax] + $end_cap}] [$west yMin] [expr {[$west xMax] + $pin_keepout}] \
+      [$west yMax]
+    incr keepouts
+  }
+}
+puts "keep-outs beside the tiles: $keepouts"
+
 # Scan chains, stitched once the flops have their rough places
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/furlong/scan_stitch.tcl

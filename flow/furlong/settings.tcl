@@ -68,7 +68,12 @@ set tap_distance 25
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+# The clock's trunk nets take M6 and M7 alone. On M4 to M7 the router put
+# the tile tree's edge branches on M4 in one place and M6 in another, and the
+# tile clock pins spread over 75 ps on the routed layout. M5 to M7 gave 1,001
+# overflow on the global route against 275, and later clocks at the east
+# strip's port registers.
+set min_clock_layer M6
 
 # Power grid
 # A pitch is that of one rail. VDD and VSS straps alternate at half of it.
