@@ -95,7 +95,9 @@ First review
        planned. With repeaters in the south channel and BUFx4 output
        buffers, the second routed top meets output setup on every
        ``pixel_out`` port in its sign-off run, and the three-cycle check
-       passes on its final netlist (``runs/furlong_route2.rst``).
+       passes on its final netlist (``runs/furlong_route2.rst``). The third
+       route meets output setup too (+94.4 ps at ``pixel_out_data[213]``),
+       and the three-cycle check passes again (``runs/furlong_route3.rst``).
    * - B2
      - Four 86.4 um columns left no room for the turn and entry strips.
      - serious
@@ -104,7 +106,8 @@ First review
        The floorplan check passes the strips, and the top's global route
        has no overflow in them (298 in all, along the band's edges and over
        tiles 1 and 9; 151 on the second route, at the ends of the channel
-       between columns 3 and 4).
+       between columns 3 and 4; 246 on the third, at the band's east end
+       over the descriptor SRAMs, ``runs/furlong_route3.rst``).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
@@ -115,7 +118,8 @@ First review
        buffers ahead of the 1,498 SRAM input pins (``runs/furlong_route.rst``).
        On the second route the tree lands them 23 to 67 ps ahead of the
        register mean, and no SRAM input pin is among the hold misses of its
-       sign-off run.
+       sign-off run. On the third route 19 of the 563 hold misses at FF end
+       at descriptor bank registers and none at an SRAM input pin.
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -130,7 +134,13 @@ First review
        routed top the flat run misses hold at FF on four hops, worst
        -36.6 ps from tile 5 to tile 6 and -31.3 ps on the result hop from
        tile 2 to tile 1 (``runs/furlong_route2.rst``), so the tile pins'
-       skew on the routed top is larger than the margin covers.
+       skew on the routed top is larger than the margin covers. The third
+       route balances the tile pins again on the global routes. Its pins
+       differ by at most 21.3 ps at FF between chain neighbours, no chain
+       input of a tile is among the sign-off run's hold misses. Flat timing
+       still misses hold at FF on one tile hop (tile 13 to 14, -4.4 ps) and
+       on the result hops from tiles 0 and 8 into the band (-27.0 and
+       -1.8 ps), and passes the other 29 (``runs/furlong_route3.rst``).
 
 Second review
 -------------
@@ -189,4 +199,6 @@ Second review
        on VSS against the top's 1.5% (``runs/furlong_route.rst``). With
        wide M8 straps over the tiles and a second set of M9 straps, the
        second routed top reads 1.85% on VDD, worst in the west strip, and
-       VSS within 1.5% (``runs/furlong_route2.rst``).
+       VSS within 1.5% (``runs/furlong_route2.rst``). With a VDD strap on M9
+       in the west strip the third reads 1.64%, still worst at that strip's
+       north end (``runs/furlong_route3.rst``).

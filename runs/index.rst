@@ -24,6 +24,7 @@ top, tile H-tree          861d121    clock tree    0         0         +25.1    
 top, global route         861d121    global route  0         0         +26.0     -39.1     298    -            6,308
 top, first route          066351a    GDS, views    -75.9     -2,347    -75.9     -38.1     298    452 router   6,308
 top, second route         033dfc5    GDS, views    -8.3      -8.3      -8.3      -36.0     151    123 router   5,643
+top, third route          7589a27    GDS, views    -58.5     -460.3    -58.5     -55.8     246    49 router    5,685
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -46,6 +47,10 @@ Records:
 * ``furlong_route2.rst``: the top's second route, with the grid, pin,
   clock tree and scan fixes from the first, its sign-off runs and own
   checks, and the picture ``furlong_route2.png``.
+* ``furlong_route3.rst``: the top's third route, with the tile pins balanced
+  on the global routes, keep-outs beside the tiles and M9 straps in the
+  strips, its sign-off runs and own checks, the trials that were dropped,
+  and the picture ``furlong_route3.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

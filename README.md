@@ -9,7 +9,7 @@ top's own loader, correspondence builder, sampler and control. The pixel bus
 from the ISP to the encoder passes through the block in exactly three
 register stages.
 
-![Routed top level](runs/furlong_route2.png)
+![Routed top level](runs/furlong_route3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -23,15 +23,15 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS on the routed tile, again on the RTL of
 commit b16edd7 (`runs/furlong_tile_signoff.rst`). The top goes through
-every stage to GDS and views, but its detailed route ends with 123 router
-violations, most of them shorts to the tiles' obstruction at two channel
-ends, and its hold, IR drop and slew are not met (`runs/furlong_route2.rst`).
+every stage to GDS and views. Its third route ends with 49 router
+violations on nine nets, and its setup, hold, clock skew and slew, IR drop,
+DRC and LVS are not met (`runs/furlong_route3.rst`).
 The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
 The tile's figures come from its passing sign-off run on the RTL of commit
 b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
-come from its second route, built by the flow of commit 033dfc5, and from
+come from its third route, built by the flow of commit 7589a27, and from
 three sign-off runs on it, split by check, and the project's own checks.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
 
@@ -40,26 +40,26 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, b16edd7 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, b16edd7 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, b16edd7 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -8.3 ps on one scan hop in func mode; pixel ports met, missed | top sign-off, 033dfc5 |
-| hold, top at FF | >= 0 | -36.0 ps, 617 endpoints, missed | top sign-off, 033dfc5 |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -58.5 ps on 20 endpoints in func mode (scan data pins behind lockup latches, result collector, homography_ready); pixel ports met, missed | top sign-off, 7589a27 |
+| hold, top at FF | >= 0 | -55.8 ps, 563 endpoints at port registers and the stream source, none at a tile, missed | top sign-off, 7589a27 |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, b16edd7 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, b16edd7 |
-| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, 033dfc5 |
+| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, 7589a27 |
 | mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | CI, dc797c5 |
 | mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, b16edd7 |
 | coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, b16edd7 |
 | tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, b16edd7 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
 | utilization, tile | 58% | 57.5% routed | tile sign-off, b16edd7 |
-| utilization, top band | 52% | 46.6% | layout targets, 033dfc5, missed |
-| SLVT share | <= 28% | 2.8% top, 3.7% tile | layout targets, 033dfc5 |
+| utilization, top band | 52% | 46.8% | layout targets, 7589a27, missed |
+| SLVT share | <= 28% | 3.0% top, 3.7% tile | layout targets, 7589a27 |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 50 ps | 646 ps insertion at SS, 60.4 ps slew at TT on 8 pins, port skew 110 ps on one register, missed | top sign-off, 033dfc5 |
-| outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 033dfc5 |
-| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | 033dfc5 |
+| clock, top | slew <= 60 ps, port registers within 50 ps | 662 ps mean insertion at SS (finish report), 119.9 ps slew at TT on 37 pins, port skew 108 ps on 243 registers, missed | top sign-off, 7589a27 |
+| outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 7589a27 |
+| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | 7589a27 |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | 123 router violations, 7 LVS shorts, DRC 17 markers beyond a stock block's rules, missed | top sign-off, 033dfc5 |
-| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.85% VDD, missed, VSS within 1.5% | tile sign-off 5d817a6, top sign-off 033dfc5 |
+| DRC, LVS, top | clean | 49 router violations, 4 LVS shorts, DRC 7 markers beyond a stock block's rules, missed | top sign-off, 7589a27 |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.64% VDD, missed, VSS within 1.5% | tile sign-off 5d817a6, top sign-off 7589a27 |
 
 RTL freeze is declared at commit 7733c49. The measured cell areas are
 7,177.6 um2 for the tile, 6,308 um2 for the top's own cells and 15,385 um2
@@ -79,36 +79,38 @@ model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
 frozen; the self-checking bench; constraints of both levels in both modes;
 every flow stage of both levels from synthesis to GDS and views; the tile's
 sign-off; the floorplan check and the placement checks of CI, each seen to
-fail on a bad input. CI runs coverage at both levels. On the top's second
+fail on a bad input. CI runs coverage at both levels. On the top's third
 route, these sign-off checks pass: lock, design, size, structure,
 crossings, placement, macros, grid, parasitics, corners, sdc, constrained,
-exceptions, equiv, rtl, gatesim and power. Scan shift through all 68
-chains, the pixel bus and the four-state reset check pass on the top's
-final netlist.
+exceptions, levels, equiv, rtl, gatesim and power. Scan shift through all
+68 chains, the pixel bus and the four-state reset check pass on the top's
+final netlist. In the sign-off run no chain input of a tile misses hold
+any more (design review B4); flat timing across both levels still misses
+one hop between tiles by 4.4 ps at FF.
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- The top's detailed route ends with 123 router violations. 99 are against
-  a tile's obstruction, at tile column 0's west edge and at both ends of the
-  channel between columns 3 and 4 next to the band, where placement puts
-  repeaters; LVS finds 7 shorts, VDD to VSS among them. The DRC deck, on 580 of the die's 2,900 windows, finds 17
-  markers in 5 rules that stock blocks do not break, all at those router
-  violations.
-- Hold misses by 36.0 ps at FF on 617 endpoints. 457 of them are chain
-  inputs of tiles 6 and 1, whose clock pins come 64 and 66 ps after their
-  upstream neighbours on the routed tree (design review B4), because the
-  tile tree was balanced on wires estimated on M5. Flat timing across both
-  levels shows the same hops (tile 5 to 6 by 36.6 ps, tile 2 to 1 by
-  31.3 ps at FF). 92 misses end in the stream source, whose clock leaves
-  come 100 to 150 ps after the register mean. One scan hop in func mode
-  misses setup by 8.3 ps. The ECO stage, which repairs on the extracted
-  layout and routes the top again, has not been run.
-- The top's static IR drop is 1.85% on VDD against its share of 1.5%,
-  worst in the west strip, which has no VDD strap on M9; VSS is within it.
-- 100 pins miss the 320 ps slew limit at SS (worst 506 ps). One port
-  register is 110 ps from the mean arrival against 50, and 8 clock pins
-  have 60.4 ps of slew at TT against 60.
-- The top's band utilization is 46.6% against 52%, because the tiles
+- The top's detailed route ends with 49 router violations on nine nets,
+  30 of them against a tile's obstruction, at the west strip, just outside
+  the band at the channel between tile columns 3 and 4, and at tile 6's
+  west edge. LVS finds 4 shorts, VDD to VSS among them. The DRC deck, on
+  580 of the die's 2,900 windows, finds 7 markers in 3 rules that stock
+  blocks do not break, all where one net crosses that channel.
+- Hold misses by 55.8 ps at FF on 563 endpoints, all in the top's own
+  registers: 266 descriptor port registers, 114 pixel port registers and
+  60 in the stream source. Their clocks come up to 108 ps after the mean
+  arrival on the routed tree (243 port registers beyond the 50 ps limit),
+  because the leaves at the band's east end route later than the tree
+  stage estimates. Setup misses by 58.5 ps on 20 endpoints in func mode:
+  scan data pins behind lockup latches, result collector paths and
+  `homography_ready`. The ECO stage, which repairs on the extracted layout
+  and routes the top again, has not been run; a lighter ECO that kept the
+  untouched wires was tried and dropped (`doc/flow.rst`).
+- The top's static IR drop is 1.64% on VDD against its share of 1.5%,
+  worst at the west strip's north end; VSS is within it.
+- 174 pins miss the 320 ps slew limit at SS (worst 476 ps), and 37 clock
+  pins have up to 119.9 ps of slew at TT against 60.
+- The top's band utilization is 46.8% against 52%, because the tiles
   set the outline.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
