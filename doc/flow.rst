@@ -490,11 +490,32 @@ Detailed route and ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``route.tcl`` runs the detailed router for at most 20 passes. The finish
-starts from its database, or from ``eco.tcl``'s with ``make final-top
-TOP_ECO=1``. ``eco.tcl`` extracts the routed top, repairs setup and hold
-with the unchanged cells locked, and routes the whole top again, globally
-and then in detail, because the detailed router of this build takes wires
-already in the database as obstacles. It has not been run on the top.
+starts from the ECO's database (``5_3_eco.odb``), or from the route's with
+``make final-top TOP_ECO=0``.
+
+``eco.tcl`` extracts the routed top and reads the parasitics at both
+corners before the SDC, because the port delays count from the registers'
+mean clock arrival. It then mends the clock nets whose pins see more than
+the SDC's 60 ps of slew at SS (``mend_clock_slew`` in ``clock_edits.tcl``).
+Pins that come more than 15 ps after the earliest pin of their net move to a
+new buffer of the same size placed among them and fed from the driver's own
+input, so that they keep their depth in the tree. The pins of a net whose
+arrivals are even but which spans more than 40 um are split at the median
+the same way, and the driver moves to the half that it keeps. Any other net
+over the limit gets the next larger buffer. After the edits the SDC is read
+again, so that the port budgets follow the new mean, and slew, setup and
+hold are repaired (hold with 10 ps of margin). The unchanged cells are
+locked while the new, moved and resized ones are legalized, and the
+placement is saved (``5_3_eco_placed.odb``). Every signal wire is then
+removed and the whole top is routed again, globally and in detail with up
+to 30 passes, because the detailed router of this build takes wires already
+in the database as obstacles.
+
+The edited clock nets and the repair's new nets have no extracted wires
+until that route, and the resizer has no other estimate beside extracted
+parasitics (EST-0027), so during the ECO they count pin loads alone. Their
+arrivals are therefore early by their wire delay, which the route brings
+back.
 
 A lighter ECO was tried on the second routed top and dropped. It kept the
 wires of the nets that the repair left alone: repair added 1,849 hold

@@ -90,15 +90,18 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	@test -f $@
 
 # Incremental repair of what the extracted routing still misses
-$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
-	$(call stamp)
+# It ends in a detailed route, so it runs on the route's threads.
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl flow/furlong/clock_edits.tcl \
+    flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp,$(ROUTE_THREADS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
-	$(RUN_TOP) flow/furlong/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+	$(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  flow/furlong/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 	@test -f $@
 
-# The finish starts from the ECO only with TOP_ECO=1.
-TOP_ECO ?= 0
+# The finish starts from the ECO unless TOP_ECO=0.
+TOP_ECO ?= 1
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb)
 
 $(TOP)/stamps/final: $(TOP_ROUTED) flow/furlong/final.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE

@@ -23,8 +23,11 @@ proc register_mean {corner} {
 }
 
 # A clock buffer ahead of the given loads of a net
-proc add_delay_buffer {name net loads x y} {
-  make_instance $name $::clock_delay_buffer
+proc add_delay_buffer {name net loads x y {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_delay_buffer
+  }
+  make_instance $name $master
   make_net ${name}_out
   connect_pin $net $name/A
   set output ""
@@ -98,4 +101,126 @@ proc report_tile_pins {tiles} {
       [tree_arrival [get_pins $name/core_clk] slow] [tree_arrival [get_pins $name/core_clk] fast]]
   }
   puts [format "register tree: mean arrival %.1f ps at SS, %.1f ps at FF" [register_mean slow] [register_mean fast]]
+}
+
+# Clock nets of the tree whose loads see more than the limit at SS are
+# mended once, from the timing before any edit. Loads that come more than
+# 15 ps after the net's earliest load move to a new buffer of the driver's
+# size beside them, fed from the driver's own input, so that they keep their
+# depth in the tree. On a net with even arrivals whose loads spread over more
+# than 40 um, the half beyond the median moves the same way, and the driver
+# moves to the half that it keeps. Any other net gets the next
+# larger buffer. Returns the number of edits.
+proc mend_clock_slew {limit} {
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set splits {}
+  set upsizes {}
+  foreach db_net [$::block getNets] {
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master ni $sizes} continue
+
+    set slow 0
+    set times {}
+    foreach iterm $loads {
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slew_max] > $limit} {
+        incr slow
+      }
+      set time [arrival $pin slow]
+      if {$time eq ""} {
+        set time [tree_arrival $pin slow]
+      }
+      lappend times $time
+    }
+    if {!$slow} continue
+
+    set earliest [tcl::mathfunc::min {*}$times]
+    set late {}
+    foreach iterm $loads time $times {
+      if {$time > $earliest + 15.0} {
+        lappend late $iterm
+      }
+    }
+    set block_load 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    if {!$block_load && [llength $late] >= 2 && [tcl::mathfunc::max {*}$times] - $earliest > 20.0} {
+      lappend splits [list $driver $late 0]
+    } elseif {!$block_load && [llength $loads] >= 4 && max($width, $height) > 40.0} {
+      set axis [expr {$width > $height ? $xs : $ys}]
+      set order [lsort -real -indices $axis]
+      set half [lmap index [lrange $order [expr {[llength $order] / 2}] end] {lindex $loads $index}]
+      lappend splits [list $driver $half 1]
+    } elseif {[lindex $sizes end] ne $master} {
+      lappend upsizes [list [$driver getInst] [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]]
+    }
+  }
+
+  set index 0
+  foreach split $splits {
+    lassign $split driver late move
+    set inst [$driver getInst]
+    set input [get_nets -of_objects [get_pins [$inst getName]/A]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $late {
+      set box [$iterm getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set count [llength $late]
+    set total [llength [[$driver getNet] getITerms]]
+    set pins [lmap iterm $late {get_pins [$iterm getName]}]
+    add_delay_buffer clock_split_$index [get_nets -of_objects [get_pins [$driver getName]]] $pins \
+      [expr {$x / $count}] [expr {$y / $count}] [[$inst getMaster] getName]
+    # The new buffer hangs on the driver's input, beside the driver.
+    disconnect_pin [get_nets -of_objects [get_pins clock_split_$index/A]] clock_split_$index/A
+    connect_pin $input clock_split_$index/A
+    puts [format "clock split: %d of %d pins of %s to clock_split_%d" $count $total \
+      [[$driver getNet] getName] $index]
+    # After a split by place, the driver moves to the loads that it keeps.
+    if {$move} {
+      set x 0.0
+      set y 0.0
+      set kept 0
+      foreach iterm [[$driver getNet] getITerms] {
+        if {$iterm eq $driver} continue
+        set box [$iterm getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+        incr kept
+      }
+      $inst setLocation [expr {round($x / $kept)}] [expr {round($y / $kept)}]
+    }
+    incr index
+  }
+  foreach upsize $upsizes {
+    lassign $upsize inst master
+    puts "clock upsize: [$inst getName] [[$inst getMaster] getName] to $master"
+    replace_cell [get_cells [$inst getName]] $master
+  }
+  return [expr {[llength $splits] + [llength $upsizes]}]
 }

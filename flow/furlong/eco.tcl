@@ -1,8 +1,5 @@
-# furlong ECO on the routed top: repair on extracted parasitics, new guides
-# for the nets that the repair changed, and a detailed route
-#
-# Run with make TOP_ECO=1, which also makes the finish start from its
-# database.
+# furlong ECO on the routed top: clock slew and skew, repair on extracted
+# parasitics, and a new route of the whole top
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -10,8 +7,7 @@ set_thread_count $threads
 read_db $build_dir/5_2_route.odb
 source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
+source flow/furlong/clock_edits.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -19,29 +15,51 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
 
 # Extracted parasitics at both corners
+# They are read ahead of the SDC, whose port delays count from the registers'
+# mean clock arrival. Read the other way round, the mean came from unloaded
+# clock nets and the descriptor inputs' hold looked 26 ps worse than at
+# sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+stage_reports 5_3_eco_before
 
-# Cells before the repair
+# Cells before the edits
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+# Clock nets over the slew limit
+# On the third route, one level-3 net drove 27 buffers across the band's
+# east end with 258 ps of slew at SS, and the port registers below it came
+# up to 108 ps after the mean. The new and edited clock nets have no
+# extracted wires until the route below, so their arrivals here are early by
+# their wire delay.
+# The limit is the SDC's on clock pins, in ps.
+puts "clock edits: [mend_clock_slew 60]"
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# Only new and resized cells are legalized, so that the rest of the timing
+# Repair
+# The resizer has no wire estimate beside extracted parasitics (EST-0027), so
+# the nets that it makes count pin loads alone.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5
+stage_reports 5_3_eco_repair
+
+# Only new, moved and resized cells are legalized, so that the rest of the timing
 # stays as extracted.
 set locked {}
 foreach inst [$block getInsts] {
@@ -57,6 +75,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added"
+write_db $build_dir/5_3_eco_placed.odb
 
 # Wires
 # The detailed router of this build routes every net from its guide again
@@ -83,7 +102,9 @@ global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt \
 restore_tile_abstract
 
 # Detailed route
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+# The route of the whole top still lost about 20 violations a pass after
+# the 20th, so the ECO allows 30.
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
 report_design_area
 

@@ -50,5 +50,8 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# Port delays count from the mean clock arrival, so the SDC is read again
+# on the extracted clock nets.
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 stage_reports 6_final
