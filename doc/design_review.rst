@@ -98,6 +98,9 @@ First review
        passes on its final netlist (``runs/furlong_route2.rst``). The third
        route meets output setup too (+94.4 ps at ``pixel_out_data[213]``),
        and the three-cycle check passes again (``runs/furlong_route3.rst``).
+       After the first ECO, output setup holds with +80.3 ps at
+       ``pixel_out_data[320]`` and the three-cycle check passes
+       (``runs/furlong_eco.rst``).
    * - B2
      - Four 86.4 um columns left no room for the turn and entry strips.
      - serious
@@ -107,7 +110,8 @@ First review
        has no overflow in them (298 in all, along the band's edges and over
        tiles 1 and 9; 151 on the second route, at the ends of the channel
        between columns 3 and 4; 246 on the third, at the band's east end
-       over the descriptor SRAMs, ``runs/furlong_route3.rst``).
+       over the descriptor SRAMs, ``runs/furlong_route3.rst``; 317 on the
+       ECO's new global route, 282 of it on M6, ``runs/furlong_eco.rst``).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
@@ -119,7 +123,10 @@ First review
        On the second route the tree lands them 23 to 67 ps ahead of the
        register mean, and no SRAM input pin is among the hold misses of its
        sign-off run. On the third route 19 of the 563 hold misses at FF end
-       at descriptor bank registers and none at an SRAM input pin.
+       at descriptor bank registers and none at an SRAM input pin. After the
+       first ECO, which gave the nine SRAM clock buffers the next size, no
+       SRAM input pin is among the 480 hold misses at FF either
+       (``runs/furlong_eco.rst``).
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -141,6 +148,9 @@ First review
        still misses hold at FF on one tile hop (tile 13 to 14, -4.4 ps) and
        on the result hops from tiles 0 and 8 into the band (-27.0 and
        -1.8 ps), and passes the other 29 (``runs/furlong_route3.rst``).
+       After the first ECO every hop between tiles passes at SS and FF, and
+       only the result hop from tile 0 into the band misses hold, by
+       35.3 ps at FF and 3.5 ps at SS (``runs/furlong_eco.rst``).
 
 Second review
 -------------
@@ -201,4 +211,5 @@ Second review
        second routed top reads 1.85% on VDD, worst in the west strip, and
        VSS within 1.5% (``runs/furlong_route2.rst``). With a VDD strap on M9
        in the west strip the third reads 1.64%, still worst at that strip's
-       north end (``runs/furlong_route3.rst``).
+       north end (``runs/furlong_route3.rst``). The ECO leaves it at 1.64%
+       (``runs/furlong_eco.rst``).

@@ -515,7 +515,10 @@ The edited clock nets and the repair's new nets have no extracted wires
 until that route, and the resizer has no other estimate beside extracted
 parasitics (EST-0027), so during the ECO they count pin loads alone. Their
 arrivals are therefore early by their wire delay, which the route brings
-back.
+back. On its first run, on the third route's database, the split nets at
+the band's east end came out of the route with up to 161.5 ps of slew at
+SS, and the port registers below them stayed up to 95 ps after the mean
+(``runs/furlong_eco.rst``).
 
 A lighter ECO was tried on the second routed top and dropped. It kept the
 wires of the nets that the repair left alone: repair added 1,849 hold

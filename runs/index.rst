@@ -25,6 +25,7 @@ top, global route         861d121    global route  0         0         +26.0    
 top, first route          066351a    GDS, views    -75.9     -2,347    -75.9     -38.1     298    452 router   6,308
 top, second route         033dfc5    GDS, views    -8.3      -8.3      -8.3      -36.0     151    123 router   5,643
 top, third route          7589a27    GDS, views    -58.5     -460.3    -58.5     -55.8     246    49 router    5,685
+top, first ECO            1754830    GDS, views    -39.4     -141.3    -39.4     -70.2     317    68 router    5,858
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -51,6 +52,9 @@ Records:
   on the global routes, keep-outs beside the tiles and M9 straps in the
   strips, its sign-off runs and own checks, the trials that were dropped,
   and the picture ``furlong_route3.png``.
+* ``furlong_eco.rst``: the first run of the top's ECO stage on the third
+  route's database, with the clock nets over the slew limit split or
+  upsized, and the picture ``furlong_eco.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.
