@@ -179,6 +179,16 @@ down M7 from the band, and the drop rose with the distance from it to
 gets a full-height M9 strap of the other rail, 6 um inside the bumped one
 (VDD at x = 4 and VSS at x = 479).
 
+pdngen ends the core grid's M8 straps at the last M7 strap of their own rail,
+which in the west strip left the VDD straps as stubs to x = 7.7 um, while
+the M8 straps over the tiles start at x = 21.7 um. The strip's VDD then
+reached the M8 mesh only down M7 from the band, and the third routed top
+read 1.64% of drop at the strip's north end. After pdngen, ``pdn.tcl``
+closes every gap of up to 20 um between two M8 straps of one rail that
+overlap in y, unless a strap of the other rail lies in the way. On this
+floorplan that adds 454 pieces of M8, in both strips and in the channels
+between tile columns.
+
 =====  ======  =========  ====================================================
 layer  width   pitch      use
 =====  ======  =========  ====================================================

@@ -471,20 +471,26 @@ buffers a pixel segment (the port nets are
 bus column and the net would have to cross a tile sideways. The only pixel
 repeaters are the ones that placement puts in the north channel itself.
 
+After the first global route the clock tree is mended on its parasitics in
+three rounds, each followed by a new global route of the whole design (about
+3 minutes each). The first two rounds split or upsize every clock net whose
+pins see more than the SDC's 60 ps of slew at SS (``mend_clock_slew`` in
+``clock_edits.tcl``, described under the ECO below), and the second also
+moves the port registers' leaves towards the mean as the tree stage does
+(``balance_port_registers``). The third balances the tile clock pins again
+with the tree stage's BUFx4 delay buffers (``balance_tile_pins``), one for
+each 31 ps or so that a pin is early, and one taken out for each 31 ps that
+it is late. A first version balanced the tile pins in the second round,
+right after the edits, whose nets had no wires yet, and the pins came out of
+the following routes 31 to 62 ps ahead of their target. The ECO balances
+them once more on the extracted tree. ASAP7's technology LEF has no antenna
+rules, so ``check_antennas`` runs and no diode is inserted.
+
 Setup is then repaired on the global route's parasitics in two rounds, each
 followed by a new global route of the whole design (about 4 minutes each).
 With incremental rerouting, setup repair had not finished its first
 iteration after 15 minutes, and hold repair not after 25, so hold is left
 to the tree stage's margins.
-
-Last, the tile clock pins are measured on the global routes and balanced
-again with the tree stage's BUFx4 delay buffers (``balance_tile_pins`` in
-``clock_edits.tcl``), one for each 32 ps or so that a pin is early, and
-one taken out for each 32 ps that it is late. Only those nets are routed
-again, incrementally. The global routes had predicted the second top's
-outliers: tiles 1 and 6 came out 50 ps after their neighbours there, and 64
-to 66 ps after them on the routed layout. ASAP7's technology LEF has no antenna
-rules, so ``check_antennas`` runs and no diode is inserted.
 
 Detailed route and ECO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +501,9 @@ starts from the ECO's database (``5_3_eco.odb``), or from the route's with
 
 ``eco.tcl`` extracts the routed top and reads the parasitics at both
 corners before the SDC, because the port delays count from the registers'
-mean clock arrival. It then mends the clock nets whose pins see more than
+mean clock arrival. It balances the tile clock pins once more on the
+extracted tree, where the delay buffers stand at the pin and so need little
+wire, and then mends the clock nets whose pins see more than
 the SDC's 60 ps of slew at SS (``mend_clock_slew`` in ``clock_edits.tcl``).
 Pins that come more than 15 ps after the earliest pin of their net move to a
 new buffer of the same size placed among them and fed from the driver's own

@@ -111,7 +111,7 @@ proc report_tile_pins {tiles} {
 # than 40 um, the half beyond the median moves the same way, and the driver
 # moves to the half that it keeps. Any other net gets the next
 # larger buffer. Returns the number of edits.
-proc mend_clock_slew {limit} {
+proc mend_clock_slew {limit suffix} {
   set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set splits {}
   set upsizes {}
@@ -194,13 +194,13 @@ proc mend_clock_slew {limit} {
     set count [llength $late]
     set total [llength [[$driver getNet] getITerms]]
     set pins [lmap iterm $late {get_pins [$iterm getName]}]
-    add_delay_buffer clock_split_$index [get_nets -of_objects [get_pins [$driver getName]]] $pins \
+    set name clock_split_${suffix}_$index
+    add_delay_buffer $name [get_nets -of_objects [get_pins [$driver getName]]] $pins \
       [expr {$x / $count}] [expr {$y / $count}] [[$inst getMaster] getName]
     # The new buffer hangs on the driver's input, beside the driver.
-    disconnect_pin [get_nets -of_objects [get_pins clock_split_$index/A]] clock_split_$index/A
-    connect_pin $input clock_split_$index/A
-    puts [format "clock split: %d of %d pins of %s to clock_split_%d" $count $total \
-      [[$driver getNet] getName] $index]
+    disconnect_pin [get_nets -of_objects [get_pins $name/A]] $name/A
+    connect_pin $input $name/A
+    puts [format "clock split: %d of %d pins of %s to %s" $count $total [[$driver getNet] getName] $name]
     # After a split by place, the driver moves to the loads that it keeps.
     if {$move} {
       set x 0.0
@@ -223,4 +223,69 @@ proc mend_clock_slew {limit} {
     replace_cell [get_cells [$inst getName]] $master
   }
   return [expr {[llength $splits] + [llength $upsizes]}]
+}
+
+# Port registers within 30 ps of the mean arrival
+# A leaf buffer whose port registers are late by more than 20 ps moves up to
+# its parent's input net, where that brings them nearer the mean, and one
+# whose port registers are early by more than 20 ps gets a delay buffer ahead
+# of it. Returns the number of edits.
+proc balance_port_registers {suffix} {
+  set registers {}
+  foreach pin [get_fanout -from [get_ports {desc_* homography_ready pixel_in_*}] -endpoints_only -flat] {
+    lappend registers [get_cells -of_objects $pin]
+  }
+  foreach pin [get_fanin -to [get_ports {desc_ready homography_valid homography_last homography_data* pixel_out_*}] \
+      -startpoints_only -flat] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    lappend registers $cell
+  }
+  set registers [lsort -unique $registers]
+
+  set mean [register_mean slow]
+  set offsets {}
+  foreach cell $registers {
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set clock_pin $pin
+      }
+    }
+    if {$clock_pin eq ""} continue
+    set time [arrival $clock_pin slow]
+    if {$time eq ""} continue
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+    dict lappend offsets [get_full_name $leaf] [expr {$time - $mean}]
+  }
+
+  set moved 0
+  set delayed 0
+  dict for {leaf times} $offsets {
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set input [get_pins -quiet $leaf/A]
+    if {$input eq ""} continue
+    set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    if {$offset > 20.0 && $parent ne "" && [get_pins -quiet [get_full_name $parent]/A] ne ""} {
+      set step [expr {[arrival $input slow] - [arrival [get_pins [get_full_name $parent]/A] slow]}]
+      if {abs($offset - $step) < $offset} {
+        set parent [get_full_name $parent]
+        set upper [get_nets -of_objects [get_pins $parent/A]]
+        disconnect_pin [get_nets -of_objects $input] $input
+        connect_pin $upper $input
+        # A delay buffer left without loads would stop the detailed router
+        # (DRT-0222).
+        if {![llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $parent/Y]] \
+            -filter "direction == input"]]} {
+          remove_delay_buffer $parent
+        }
+        incr moved
+      }
+    } elseif {$offset < -20.0} {
+      set location [[sta::sta_to_db_inst [get_cells $leaf]] getLocation]
+      add_delay_buffer clock_port_delay_${suffix}_$delayed [get_nets -of_objects $input] $input {*}$location
+      incr delayed
+    }
+  }
+  puts "port registers: [llength $registers], $moved leaves moved up, $delayed delayed"
+  return [expr {$moved + $delayed}]
 }

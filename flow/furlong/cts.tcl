@@ -315,58 +315,10 @@ report_tile_pins $tiles
 # Port registers
 # The registers behind desc_*, homography_* and pixel_* must stay within
 # 30 ps of the mean arrival. Those at the east end of the band come late off
-# the long branches there. A leaf buffer whose port registers are late by
-# more than 20 ps moves up to its parent's input net, where that brings them
-# nearer the mean, and one whose port registers are early by more than 20 ps
-# gets a delay buffer ahead of it.
-set port_registers {}
-foreach pin [get_fanout -from [get_ports {desc_* homography_ready pixel_in_*}] -endpoints_only -flat] {
-  lappend port_registers [get_cells -of_objects $pin]
-}
-foreach pin [get_fanin -to [get_ports {desc_ready homography_valid homography_last homography_data* pixel_out_*}] \
-    -startpoints_only -flat] {
-  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-  lappend port_registers $cell
-}
+# the long branches there.
 for {set pass 0} {$pass < 2} {incr pass} {
-  set mean_slow [register_mean slow]
-  set offsets {}
-  foreach cell [lsort -unique $port_registers] {
-    set clock_pin ""
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        set clock_pin $pin
-      }
-    }
-    if {$clock_pin eq ""} continue
-    set time [arrival $clock_pin slow]
-    if {$time eq ""} continue
-    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-    dict lappend offsets [get_full_name $leaf] [expr {$time - $mean_slow}]
-  }
-  set moved 0
-  set delayed 0
-  dict for {leaf times} $offsets {
-    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set input [get_pins -quiet $leaf/A]
-    if {$input eq ""} continue
-    set parent [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
-    if {$offset > 20.0 && $parent ne "" && [get_pins -quiet [get_full_name $parent]/A] ne ""} {
-      set step [expr {[arrival $input slow] - [arrival [get_pins [get_full_name $parent]/A] slow]}]
-      if {abs($offset - $step) < $offset} {
-        set upper [get_nets -of_objects [get_pins [get_full_name $parent]/A]]
-        disconnect_pin [get_nets -of_objects $input] $input
-        connect_pin $upper $input
-        incr moved
-      }
-    } elseif {$offset < -20.0} {
-      set location [[sta::sta_to_db_inst [get_cells $leaf]] getLocation]
-      add_delay_buffer clock_port_delay_${pass}_$delayed [get_nets -of_objects $input] $input {*}$location
-      incr delayed
-    }
-  }
+  balance_port_registers cts_$pass
   estimate_parasitics -placement
-  puts "port registers: [llength [lsort -unique $port_registers]], $moved leaves moved up, $delayed delayed"
 }
 
 # Timing with the tree

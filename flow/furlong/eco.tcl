@@ -38,6 +38,21 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Tile clock pins
+# The global route stage balances the tile pins right after its clock
+# edits, whose nets have no wires yet, and on its last routes the pins came
+# 31 to 62 ps ahead of their target. Here they are balanced on the extracted
+# tree, ahead of the clock edits below. The delay buffers stand at the tile
+# pin, so their own nets are short.
+set tiles [lmap cell [get_cells -filter "ref_name =~ furlong_tile*"] {sta::sta_to_db_inst $cell}]
+set insertion_slow [lindex [tile_insertion $tile_reports] 0]
+report_tile_pins $tiles
+set buffer [get_full_name [lindex [get_cells clock_tile_delay_*] 0]]
+set step [expr {[arrival [get_pins $buffer/Y] slow] - [arrival [get_pins $buffer/A] slow]}]
+set clock_changes [balance_tile_pins $tiles $insertion_slow $step eco]
+puts [format "tile pins: %d delay buffers added or removed, %.1f ps each" $clock_changes $step]
+report_tile_pins $tiles
+
 # Clock nets over the slew limit
 # On the third route, one level-3 net drove 27 buffers across the band's
 # east end with 258 ps of slew at SS, and the port registers below it came
@@ -45,7 +60,8 @@ foreach inst [$block getInsts] {
 # extracted wires until the route below, so their arrivals here are early by
 # their wire delay.
 # The limit is the SDC's on clock pins, in ps.
-puts "clock edits: [mend_clock_slew 60]"
+puts "clock edits: [mend_clock_slew 60 eco]"
+
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1

@@ -130,6 +130,61 @@ foreach name {tiles_upright tiles_flipped} orients {{R0 MY} {MX R180}} pattern [
 
 pdngen
 
+# M8 across the strips
+# pdngen ends the core grid's M8 straps at the last M7 strap of their net
+# inside a strip, short of the tile grid's M8 straps. On the third route the
+# west strip's VDD reached the M8 mesh only down M7 from the band and dropped
+# 11.5 mV at its north end. Each such gap of up to 20 um between two M8
+# straps of one net that overlap in y is closed with M8, unless a strap of
+# the other net lies in the way.
+set m8 [[$db getTech] findLayer M8]
+set m8_shapes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+      lappend m8_shapes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set max_gap [expr {20 * $dbu}]
+set clearance [expr {round(0.2 * $dbu)}]
+set bridges {}
+foreach left $m8_shapes {
+  lassign $left net left_x0 left_y0 left_x1 left_y1
+  set nearest ""
+  foreach right $m8_shapes {
+    lassign $right other x0 y0 x1 y1
+    if {$other ne $net || $x0 <= $left_x1 || $x0 - $left_x1 > $max_gap} continue
+    if {min($y1, $left_y1) - max($y0, $left_y0) <= 0} continue
+    if {$nearest eq "" || $x0 < [lindex $nearest 1]} {
+      set nearest $right
+    }
+  }
+  if {$nearest eq ""} continue
+  set end [expr {[lindex $nearest 1] + min([lindex $nearest 3] - [lindex $nearest 1], $dbu)}]
+  set blocked 0
+  foreach shape $m8_shapes {
+    lassign $shape other x0 y0 x1 y1
+    if {$other eq $net} continue
+    if {$x1 > $left_x1 && $x0 < $end && $y1 > $left_y0 - $clearance && $y0 < $left_y1 + $clearance} {
+      set blocked 1
+      break
+    }
+  }
+  if {$blocked} continue
+  lappend bridges [list $net $left_x1 $left_y0 $end $left_y1]
+}
+foreach bridge $bridges {
+  lassign $bridge net x0 y0 x1 y1
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
+}
+puts "M8 bridges: [llength $bridges]"
+if {![llength $bridges]} {
+  error "no M8 strap was bridged to the tile grid"
+}
+
 # Every supply net must reach its pins
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
