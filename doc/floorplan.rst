@@ -185,9 +185,12 @@ the M8 straps over the tiles start at x = 21.7 um. The strip's VDD then
 reached the M8 mesh only down M7 from the band, and the third routed top
 read 1.64% of drop at the strip's north end. After pdngen, ``pdn.tcl``
 closes every gap of up to 20 um between two M8 straps of one rail that
-overlap in y, unless a strap of the other rail lies in the way. On this
-floorplan that adds 454 pieces of M8, in both strips and in the channels
-between tile columns.
+overlap in y, with a piece of the y range of the strap that it extends.
+A piece is left out where it would come within 0.2 um of another M8 shape
+that it does not touch. The first version checked only the other rail's
+straps, and pieces stood 19 nm from straps of their own rail, which broke
+M8 spacing (``runs/furlong_route4.rst``). On this floorplan 369 pieces are
+added, in both strips and in the channels between tile columns.
 
 =====  ======  =========  ====================================================
 layer  width   pitch      use

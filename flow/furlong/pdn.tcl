@@ -135,8 +135,11 @@ pdngen
 # inside a strip, short of the tile grid's M8 straps. On the third route the
 # west strip's VDD reached the M8 mesh only down M7 from the band and dropped
 # 11.5 mV at its north end. Each such gap of up to 20 um between two M8
-# straps of one net that overlap in y is closed with M8, unless a strap of
-# the other net lies in the way.
+# straps of one net that overlap in y is closed with M8, unless the new piece
+# would come within 0.2 um of another M8 shape that it does not touch. The
+# fourth layout checked only the other net's straps, and its pieces stood
+# 19 nm from straps of their own net (74 markers of M8.S.1 in the sampled
+# windows).
 set m8 [[$db getTech] findLayer M8]
 set m8_shapes {}
 foreach net {VDD VSS} {
@@ -162,18 +165,24 @@ foreach left $m8_shapes {
     }
   }
   if {$nearest eq ""} continue
-  set end [expr {[lindex $nearest 1] + min([lindex $nearest 3] - [lindex $nearest 1], $dbu)}]
+  set bridge [list $net $left_x1 $left_y0 [expr {[lindex $nearest 1] + min([lindex $nearest 3] - [lindex $nearest 1], $dbu)}] \
+    $left_y1]
+  lassign $bridge - bridge_x0 bridge_y0 bridge_x1 bridge_y1
   set blocked 0
-  foreach shape $m8_shapes {
+  foreach shape [concat $m8_shapes $bridges] {
+    if {$shape eq $left || $shape eq $nearest} continue
     lassign $shape other x0 y0 x1 y1
-    if {$other eq $net} continue
-    if {$x1 > $left_x1 && $x0 < $end && $y1 > $left_y0 - $clearance && $y0 < $left_y1 + $clearance} {
+    set dx [expr {max($x0 - $bridge_x1, $bridge_x0 - $x1, 0)}]
+    set dy [expr {max($y0 - $bridge_y1, $bridge_y0 - $y1, 0)}]
+    if {$dx >= $clearance || $dy >= $clearance} continue
+    # Only a shape of the same net that touches the new piece may stand closer.
+    if {$other ne $net || $dx > 0 || $dy > 0} {
       set blocked 1
       break
     }
   }
   if {$blocked} continue
-  lappend bridges [list $net $left_x1 $left_y0 $end $left_y1]
+  lappend bridges $bridge
 }
 foreach bridge $bridges {
   lassign $bridge net x0 y0 x1 y1
