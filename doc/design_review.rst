@@ -100,7 +100,9 @@ First review
        and the three-cycle check passes again (``runs/furlong_route3.rst``).
        After the first ECO, output setup holds with +80.3 ps at
        ``pixel_out_data[320]`` and the three-cycle check passes
-       (``runs/furlong_eco.rst``).
+       (``runs/furlong_eco.rst``). On the fourth layout output setup holds
+       with +70.9 ps at ``pixel_out_data[315]``, and the three-cycle check
+       passes (``runs/furlong_route4.rst``).
    * - B2
      - Four 86.4 um columns left no room for the turn and entry strips.
      - serious
@@ -111,7 +113,9 @@ First review
        tiles 1 and 9; 151 on the second route, at the ends of the channel
        between columns 3 and 4; 246 on the third, at the band's east end
        over the descriptor SRAMs, ``runs/furlong_route3.rst``; 317 on the
-       ECO's new global route, 282 of it on M6, ``runs/furlong_eco.rst``).
+       ECO's new global route, 282 of it on M6, ``runs/furlong_eco.rst``;
+       252 at the end of the fourth layout's global route stage and 337 on
+       its ECO's, ``runs/furlong_route4.rst``).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
@@ -126,7 +130,8 @@ First review
        at descriptor bank registers and none at an SRAM input pin. After the
        first ECO, which gave the nine SRAM clock buffers the next size, no
        SRAM input pin is among the 480 hold misses at FF either
-       (``runs/furlong_eco.rst``).
+       (``runs/furlong_eco.rst``), nor among the 235 of the fourth layout
+       (``runs/furlong_route4.rst``).
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -150,7 +155,10 @@ First review
        -1.8 ps), and passes the other 29 (``runs/furlong_route3.rst``).
        After the first ECO every hop between tiles passes at SS and FF, and
        only the result hop from tile 0 into the band misses hold, by
-       35.3 ps at FF and 3.5 ps at SS (``runs/furlong_eco.rst``).
+       35.3 ps at FF and 3.5 ps at SS (``runs/furlong_eco.rst``). On the
+       fourth layout all 32 hops pass at SS and FF in both modes, the worst
+       by +3.5 ps at FF (tile 6 to 7), and that result hop by +38.2 ps
+       (``runs/furlong_route4.rst``).
 
 Second review
 -------------
@@ -212,4 +220,7 @@ Second review
        VSS within 1.5% (``runs/furlong_route2.rst``). With a VDD strap on M9
        in the west strip the third reads 1.64%, still worst at that strip's
        north end (``runs/furlong_route3.rst``). The ECO leaves it at 1.64%
-       (``runs/furlong_eco.rst``).
+       (``runs/furlong_eco.rst``). With M8 bridges from the strips to the
+       tiles' M8 straps, the fourth layout reads 1.49% on VDD, now worst in
+       the band, and 1.03% on VSS, so the ir check passes
+       (``runs/furlong_route4.rst``).

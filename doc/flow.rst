@@ -526,7 +526,11 @@ arrivals are therefore early by their wire delay, which the route brings
 back. On its first run, on the third route's database, the split nets at
 the band's east end came out of the route with up to 161.5 ps of slew at
 SS, and the port registers below them stayed up to 95 ps after the mean
-(``runs/furlong_eco.rst``).
+(``runs/furlong_eco.rst``). With the edits made on the global routes first,
+the fourth layout's ECO split only four nets and upsized one buffer, and
+its port registers came out within 76.0 ps of the mean, but hold misses of
+up to 36.9 ps at FF still came back after its route, on paths that its
+repair had met (``runs/furlong_route4.rst``).
 
 A lighter ECO was tried on the second routed top and dropped. It kept the
 wires of the nets that the repair left alone: repair added 1,849 hold

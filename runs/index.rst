@@ -26,6 +26,7 @@ top, first route          066351a    GDS, views    -75.9     -2,347    -75.9    
 top, second route         033dfc5    GDS, views    -8.3      -8.3      -8.3      -36.0     151    123 router   5,643
 top, third route          7589a27    GDS, views    -58.5     -460.3    -58.5     -55.8     246    49 router    5,685
 top, first ECO            1754830    GDS, views    -39.4     -141.3    -39.4     -70.2     317    68 router    5,858
+top, fourth layout        5eef8ef    GDS, views    -54.7     -85.9     -54.7     -36.9     337    73 router    5,806
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 Records:
@@ -55,6 +56,10 @@ Records:
 * ``furlong_eco.rst``: the first run of the top's ECO stage on the third
   route's database, with the clock nets over the slew limit split or
   upsized, and the picture ``furlong_eco.png``.
+* ``furlong_route4.rst``: the top rebuilt from its floorplan, with M8
+  joined across the strips, the clock tree mended on the global routes and
+  the tile pins balanced again in the ECO, its sign-off runs and own
+  checks, and the picture ``furlong_route4.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

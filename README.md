@@ -9,7 +9,7 @@ top's own loader, correspondence builder, sampler and control. The pixel bus
 from the ISP to the encoder passes through the block in exactly three
 register stages.
 
-![Routed top level](runs/furlong_eco.png)
+![Routed top level](runs/furlong_route4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -23,23 +23,23 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS on the routed tile, again on the RTL of
 commit b16edd7 (`runs/furlong_tile_signoff.rst`). The top goes through
-every stage to GDS and views, and its ECO stage has now run once, on the
-third route's database. Its setup, hold, clock skew and slew, IR drop,
-routing, DRC and LVS are not met (`runs/furlong_eco.rst`). The ECO lowered
-the setup and slew misses, but it left the port registers at the band's
-east end late, so hold is worse there than on the third route
-(`runs/furlong_route3.rst`), which also had fewer router violations and
-LVS shorts.
+every stage to GDS and views. Its fourth layout, rebuilt from the
+floorplan with the clock tree mended on the global routes and the power
+grid's M8 joined across the strips, passes the IR drop check and halves the
+port skew and hold misses of the first ECO, but its setup, hold, clock skew
+and slew, routing, DRC and LVS are not met (`runs/furlong_route4.rst`).
 The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
 The tile's figures come from its passing sign-off run on the RTL of commit
 b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
-come from its first ECO (flow of commit 1754830) on the routed database of
-its third route (flow of commit 7589a27), from three sign-off runs on it,
-split by check, and from the project's own checks. A global route stage run
-again on the third route's tree database did not give that route's
-figures, so a clean `make signoff` would not reproduce them exactly.
+come from its fourth layout, built from the floorplan to views with the
+flow of commit 5eef8ef, from three sign-off runs on it, split by check, and
+from the project's own checks. The power grid script was changed after that
+run, to keep its new M8 pieces clear of M8 spacing, and the top has not been
+rebuilt with it. The global route stage has not repeated
+exactly between runs of the same inputs, so a clean `make signoff` may not
+reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
 
 | target | specification | measured | run |
@@ -47,26 +47,26 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, b16edd7 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, b16edd7 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, b16edd7 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -39.4 ps on 14 endpoints in func mode (scan data pins behind lockup latches, result collector, one pixel input); pixel outputs met, missed | top sign-off, ECO 1754830 |
-| hold, top at FF | >= 0 | -70.2 ps on 480 endpoints (254 descriptor and 107 pixel stage 2 registers), none at a tile; -51.4 ps on 10 at SS, missed | top sign-off, ECO 1754830 |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -54.7 ps on 3 endpoints in func mode (scan data pins behind lockup latches); pixel outputs met, missed | top sign-off, fourth layout 5eef8ef |
+| hold, top at FF | >= 0 | -36.9 ps on 235 endpoints (102 pixel stage 2 registers up to 19.9 ps, 5 descriptor port registers), none at a tile or SRAM; -13.4 ps on 2 at SS, missed | top sign-off, fourth layout 5eef8ef |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, b16edd7 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, b16edd7 |
-| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, ECO 1754830 |
+| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, fourth layout 5eef8ef |
 | mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | CI, dc797c5 |
 | mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, b16edd7 |
 | coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, b16edd7 |
 | tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, b16edd7 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
 | utilization, tile | 58% | 57.5% routed | tile sign-off, b16edd7 |
-| utilization, top band | 52% | 47.2% | layout targets, ECO 1754830, below the target |
-| SLVT share | <= 28% | 2.9% top, 3.7% tile | layout targets, ECO 1754830 |
+| utilization, top band | 52% | 47.1% | layout targets, fourth layout 5eef8ef, below the target |
+| SLVT share | <= 28% | 3.0% top, 3.7% tile | layout targets, fourth layout 5eef8ef |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 50 ps | 662 ps mean insertion at SS (finish report), 123.6 ps slew at TT on 4 pins, port skew 95.1 ps on 240 registers, missed | top sign-off, ECO 1754830 |
+| clock, top | slew <= 60 ps, port registers within 50 ps | 649 ps mean insertion at SS (finish report), clock pin slew at TT met, 21 pins over 60 ps at SS (own check), port skew 76.0 ps on 24 registers, missed | top sign-off and layout targets, fourth layout 5eef8ef |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 7589a27 |
-| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | ECO 1754830 |
+| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | fourth layout 5eef8ef |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | 68 router violations, 8 LVS shorts, DRC 2 markers of one rule beyond a stock block's, missed | top sign-off, ECO 1754830 |
-| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.64% VDD, missed, VSS within 1.5% | tile sign-off 5d817a6, top sign-off ECO 1754830 |
+| DRC, LVS, top | clean | 73 router violations, 8 LVS shorts, DRC 85 markers in 3 rules beyond a stock block's (74 of them M8 spacing at the power grid's new M8 pieces), missed | top sign-off, fourth layout 5eef8ef |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.49% VDD, 1.03% VSS | tile sign-off 5d817a6, top sign-off fourth layout 5eef8ef |
 
 RTL freeze is declared at commit 7733c49. The measured cell areas are
 7,177.6 um2 for the tile, 6,308 um2 for the top's own cells and 15,385 um2
@@ -86,41 +86,44 @@ model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
 frozen; the self-checking bench; constraints of both levels in both modes;
 every flow stage of both levels from synthesis to GDS and views; the tile's
 sign-off; the floorplan check and the placement checks of CI, each seen to
-fail on a bad input. CI runs coverage at both levels. After the top's
-first ECO, these sign-off checks pass: lock, design, size, structure,
+fail on a bad input. CI runs coverage at both levels. On the top's fourth
+layout these sign-off checks pass: lock, design, size, structure,
 crossings, placement, macros, grid, parasitics, corners, sdc, constrained,
-exceptions, levels, equiv, rtl, gatesim and power. Scan shift through all
-68 chains, the pixel bus and the four-state reset check pass on the top's
-final netlist. No chain input of a tile misses hold in the sign-off run,
-and in flat timing across both levels every hop between tiles passes; the
-result hop from tile 0 into the band misses hold (design review B4).
+exceptions, levels, equiv, rtl, gatesim, power and ir. Scan shift through
+all 68 chains, the pixel bus and the four-state reset check pass on the
+top's final netlist. No chain input of a tile misses hold in the sign-off
+run, and in flat timing across both levels every one of the 32 chain hops
+passes at SS and FF, the result hops into the band included (design
+review B4).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- The top's ECO ends its detailed route with 68 router violations, at
-  tile 8's edge, the west strip, the pixel column's ends and the channel
-  between tile columns 3 and 4. LVS finds 8 shorts, VDD to VSS and a clock
-  net among them. The DRC deck, on 580 of the die's 2,900 windows, finds 2
-  markers of one rule that stock blocks do not break (M6 bends), at the
-  first of those shorts.
-- Hold misses by 70.2 ps at FF on 480 endpoints and by 51.4 ps at SS on
-  10. At FF, 254 are descriptor port registers at the band's east end and
-  107 are pixel stage 2 registers (up to 26.1 ps, from stage 1). The ECO
-  split the clock nets at the east end that broke
-  the slew limit, but their new wires are as long as the old, so those
-  registers' clocks still come about 90 ps after the mean (240 port
-  registers beyond the 50 ps limit), and the ECO's hold repair, which saw
-  the new nets without wires, repaired too little. Setup misses by 39.4 ps
-  on 14 endpoints in func mode: scan data pins behind lockup latches and
-  result collector paths. The next step is to make these clock edits on
-  the global routes, where every net has a wire estimate
-  (`runs/furlong_eco.rst`).
-- The top's static IR drop is 1.64% on VDD against its share of 1.5%,
-  worst at the west strip's north end, where the strip's VDD straps meet
-  no M8 strap towards the tiles; VSS is within it.
-- 71 pins miss the 320 ps slew limit at SS (worst 505 ps), and 4 clock
-  pins have up to 123.6 ps of slew at TT against 60.
-- The top's band utilization is 47.2% against 52%, because the tiles
+- The top's ECO ends its detailed route with 73 router violations, at the
+  mouth of the channel between tile columns 3 and 4 beside the band, the
+  west strip beside tile 12, the pixel column's ends, tile 8's edge and
+  two SRAM pins, where the global routes overflow (252 at the end of the
+  global route stage). LVS finds 8 shorts, VDD to VSS and a clock net
+  among them. The DRC deck, on 580 of the die's 2,900 windows, finds 85
+markers in three rules that stock blocks do not break: 11 at the router's
+shorts beside the band, and 74 of M8 spacing, where pieces of M8 that
+join the strips to the tiles' straps stand 19 nm from straps of their own
+rail. The power grid script has since been changed to keep those pieces
+clear, but the top has not been rebuilt with it.
+- Hold misses by 36.9 ps at FF on 235 endpoints and by 13.4 ps at SS on 2.
+  At FF, 102 are pixel stage 2 registers (up to 19.9 ps) and only 5 are
+  descriptor port registers, since the clock nets at the band's east end
+  are now mended on the global routes. The ECO's hold repair met every
+  path on its own parasitics, on which its split clock nets and new nets
+  had no wires. Setup misses by 54.7 ps on 3 scan data pins behind lockup
+  latches, whose scan hops cross the band.
+- 24 port registers are up to 76.0 ps from the mean against 50 ps at SS,
+  and 21 clock pins have up to 181.5 ps of slew at SS against 60, the
+  worst behind a clock net that the router shorted. 82 pins miss the
+  320 ps slew limit at SS (worst 485 ps).
+- The top's static IR drop on VDD (1.49%) passes its 1.5% share by 0.01
+  point, so a later change to the band's grid or power must be checked
+  against it.
+- The top's band utilization is 47.1% against 52%, because the tiles
   set the outline.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
