@@ -262,6 +262,10 @@ foreach inst [$block getInsts] {
 }
 puts "band registers: $moved moved into the band"
 
+# Scan chains again, on the registers' places from the full placement
+set scan_restitch 1
+source flow/furlong/scan_stitch.tcl
+
 # Repair
 # Case analysis holds scan_en, which hides its fanout from repair_design, so
 # the enable is freed while the design is repaired.

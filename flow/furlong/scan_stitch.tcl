@@ -28,14 +28,55 @@ proc clock_port {flop} {
   error "no clock port found behind [$flop getName]"
 }
 
-# Flops in snake order over bands of ten rows
-set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# Flops in the order of a Hilbert curve
+# The domain's flops are cut into squares as tall as their own spread, one
+# after the other along the band, and each square is walked by a Hilbert
+# curve that enters at its lower left and leaves at its lower right. A snake
+# over rows of the whole band gave hops of up to 350 um where a row crossed
+# the SRAMs, which then needed lockup latches and long buffered wires.
+proc hilbert_index {order x y} {
+  set index 0
+  for {set side [expr {$order / 2}]} {$side > 0} {set side [expr {$side / 2}]} {
+    set rx [expr {($x & $side) > 0}]
+    set ry [expr {($y & $side) > 0}]
+    incr index [expr {$side * $side * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$order - 1 - $x}]
+        set y [expr {$order - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc curve_order {flops} {
+  set order 64
+  set xs [lmap inst $flops {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_low + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y_low + 1}]
+  set keyed {}
+  foreach inst $flops x $xs y $ys {
+    # Squares run along the longer side.
+    set along [expr {$width >= $height ? $x - $x_low : $y - $y_low}]
+    set across [expr {$width >= $height ? $y - $y_low : $x - $x_low}]
+    set side [expr {min($width, $height)}]
+    set square [expr {$along / $side}]
+    set u [expr {min($order - 1, ($along - $square * $side) * $order / $side)}]
+    set v [expr {min($order - 1, $across * $order / $side)}]
+    lappend keyed [list $inst [expr {$square * $order * $order + [hilbert_index $order $u $v]}]]
+  }
+  return [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+}
+
 set domains [dict create core_clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  dict lappend domains [clock_port $inst] [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  dict lappend domains [clock_port $inst] $inst
 }
 
 proc output_net {inst pin} {
@@ -82,10 +123,93 @@ proc remove_dead_driver {net} {
   }
 }
 
+# Ends of a chain that is already stitched: the net into its first flop,
+# behind the port's input buffer, and the pin that takes its last flop's
+# output, ahead of the port's output buffer
+proc chain_head {chain} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL"} {
+        set next [$output getNet]
+      }
+    }
+    set net $next
+  }
+  error "scan chain $chain: no first flop behind scan_in"
+}
+
+proc chain_tail {chain} {
+  set sink [$::block findBTerm "scan_out\[$chain\]"]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      return $sink
+    }
+    set sink [$driver findITerm A]
+    if {$sink eq "NULL"} break
+  }
+  error "scan chain $chain: no last flop ahead of scan_out"
+}
+
+# Removes buffers left without loads when a chain is stitched again, back
+# through their inputs. Flops keep their outputs.
+proc remove_dead_buffers {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [$driver findITerm A] eq "NULL"} {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $driver
+  if {$input ne "NULL"} {
+    remove_dead_buffers $input
+  }
+}
+
+# The flow stitches twice: after a first rough placement, and again once the
+# registers have their places, keeping the port buffers at each chain's ends.
+set restitch [info exists scan_restitch]
 foreach {clock chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
-  set flops [lsort -integer -index 1 [lsort -integer -index 2 [dict get $domains $clock]]]
-  set flops [lmap entry $flops {lindex $entry 0}]
+  set flops [curve_order [dict get $domains $clock]]
   set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
+  set old_nets {}
+  if {$restitch} {
+    set ends [dict create]
+    foreach chain $chains {
+      dict set ends $chain [list [chain_head $chain] [chain_tail $chain]]
+    }
+    foreach flop $flops {
+      set scan_pin [$flop findITerm SI]
+      if {[$scan_pin getNet] ne "NULL"} {
+        lappend old_nets [[$scan_pin getNet] getName]
+      }
+      $scan_pin disconnect
+    }
+  }
+  set hops {}
   foreach chain $chains {
     set members [lrange $flops 0 [expr {$length - 1}]]
     set flops [lrange $flops $length end]
@@ -96,27 +220,52 @@ foreach {clock chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
       set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
     }
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in_$chain"]
-      $scan_in connect $previous
+    if {$restitch} {
+      lassign [dict get $ends $chain] previous tail
+    } else {
+      set scan_in [$block findBTerm "scan_in\[$chain\]"]
+      set previous [$scan_in getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $previous
+      }
     }
+    set last ""
     foreach flop $members {
       [$flop findITerm SI] connect $previous
       set previous [output_net $flop QN]
+      if {$last ne ""} {
+        lassign [$flop getLocation] x y
+        lassign [$last getLocation] last_x last_y
+        lappend hops [expr {double(abs($x - $last_x) + abs($y - $last_y)) / $dbu}]
+      }
+      set last $flop
     }
 
-    # The RTL ties the scan output low until the chain exists. The tie and
-    # its buffer go with the old net, or the netlist keeps them as a second
-    # driver of the port.
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    if {$tied ne "NULL"} {
-      remove_dead_driver $tied
+    if {$restitch} {
+      $tail disconnect
+      $tail connect $previous
+    } else {
+      # The RTL ties the scan output low until the chain exists. The tie and
+      # its buffer go with the old net, or the netlist keeps them as a second
+      # driver of the port.
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      set tied [$scan_out getNet]
+      $scan_out disconnect
+      if {$tied ne "NULL"} {
+        remove_dead_driver $tied
+      }
+      $scan_out connect $previous
     }
-    $scan_out connect $previous
     puts "Scan chain $chain on $clock: [llength $members] flops"
   }
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dead_buffers $net
+    }
+  }
+  set hops [lsort -real $hops]
+  puts [format "Scan hops on %s: median %.1f um, longest %.1f um, %d over 20 um" $clock \
+    [lindex $hops [expr {[llength $hops] / 2}]] [lindex $hops end] [llength [lmap hop $hops {expr {$hop > 20 ? 1 : [continue]}}]]]
 }
