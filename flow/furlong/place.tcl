@@ -65,6 +65,49 @@ foreach west $tile_boxes {
 }
 puts "keep-outs beside the tiles: $keepouts"
 
+# Keep-outs along the SRAMs
+# The SRAM rows leave 3 um to the tiles above and below them, and the SRAMs of
+# two pairs stand 2 um apart. On the fourth layout a level-3 clock buffer and
+# a slew split were legalized into the gap at the mouth of the channel between
+# tile columns 3 and 4. Their net crossed the congested strip above the SRAMs
+# with 93 ps of wire delay at FF, behind 94 of the hold misses at pixel stage
+# 2, and the router's shorts lay there. These strips and gaps take no cells.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend srams [$inst getBBox]
+  }
+}
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set north [[$block getDieArea] yMax]
+set south 0
+foreach box $tile_boxes {
+  if {[$box yMin] > $middle} {
+    set north [expr {min($north, [$box yMin])}]
+  } else {
+    set south [expr {max($south, [$box yMax])}]
+  }
+}
+set gap_limit [expr {round(5.0 * $dbu)}]
+set sram_keepouts {}
+foreach box $srams {
+  foreach {low high} [list [$box yMax] $north $south [$box yMin]] {
+    if {$high > $low && $high - $low < $gap_limit} {
+      dict set sram_keepouts [list [$box xMin] $low [$box xMax] $high] 1
+    }
+  }
+  foreach east $srams {
+    set gap [expr {[$east xMin] - [$box xMax]}]
+    if {$gap > 0 && $gap < $gap_limit && [$east yMin] < [$box yMax] && [$east yMax] > [$box yMin]} {
+      dict set sram_keepouts [list [$box xMax] $south [$east xMin] $north] 1
+    }
+  }
+}
+foreach area [dict keys $sram_keepouts] {
+  odb::dbBlockage_create $block {*}$area
+}
+puts "keep-outs along the SRAMs: [dict size $sram_keepouts]"
+
 # Scan chains, stitched once the flops have their rough places
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/furlong/scan_stitch.tcl
