@@ -70,9 +70,12 @@ report_worst_slack -min -digits 1
 # Repair
 # The resizer has no wire estimate beside extracted parasitics (EST-0027), so
 # the nets that it makes count pin loads alone.
+# On the fourth layout, paths that this repair left at +10 ps of hold missed
+# by up to 36.9 ps after the route below. 74 of the 133 misses away from the
+# pixel pipe were within 10 ps, so the margin is now 20 ps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 5
 stage_reports 5_3_eco_repair
 
 # Only new, moved and resized cells are legalized, so that the rest of the timing
