@@ -103,10 +103,42 @@ foreach box $srams {
     }
   }
 }
-foreach area [dict keys $sram_keepouts] {
-  odb::dbBlockage_create $block {*}$area
+
+# The strips' rows keep their taps, so the keep-outs are laid row by row in
+# the spaces between them.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
 }
-puts "keep-outs along the SRAMs: [dict size $sram_keepouts]"
+set pieces 0
+foreach area [dict keys $sram_keepouts] {
+  lassign $area x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    set low [expr {max($x0, [$box xMin])}]
+    set high [expr {min($x1, [$box xMax])}]
+    if {$high <= $low} continue
+    set row_taps {}
+    if {[dict exists $taps [$box yMin]]} {
+      set row_taps [lsort -integer -index 0 [dict get $taps [$box yMin]]]
+    }
+    foreach tap [concat $row_taps [list [list $high $high]]] {
+      lassign $tap tap_low tap_high
+      if {$tap_high <= $low} continue
+      if {min($tap_low, $high) > $low} {
+        odb::dbBlockage_create $block $low [$box yMin] [expr {min($tap_low, $high)}] [$box yMax]
+        incr pieces
+      }
+      set low [expr {max($low, $tap_high)}]
+      if {$low >= $high} break
+    }
+  }
+}
+puts "keep-outs along the SRAMs: [dict size $sram_keepouts] areas in $pieces pieces"
 
 # Scan chains, stitched once the flops have their rough places
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
