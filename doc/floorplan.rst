@@ -220,8 +220,14 @@ Placement
 The tiles and SRAMs are fixed. The top's own cells are placed at a target
 density of 62%, after a first pass that gives the scan flops their rough
 places for stitching. Chains 64 to 66 take the ``core_clk`` flops and chain 67
-the ``cfg_clk`` flops, in snake order by location, and no chain ends on a
-synchronizer's first stage. Synthesis leaves one tie cell of each kind, so
+the ``cfg_clk`` flops, and no chain ends on a synchronizer's first stage. The
+flops are ordered along a Hilbert curve, in squares as tall as the flops'
+spread laid one after another along the band, and the chains are stitched
+again in that order once the full placement has put every register in the
+band. The first stitch only guides that placement. A snake over rows of the
+whole band had given hops of up to 350 um where a row crossed the SRAMs,
+each with a lockup latch and a long buffered wire behind it, and the three
+setup misses of the fourth routed top lay on such hops. Synthesis leaves one tie cell of each kind, so
 each load gets its own.
 
 The channels between tile columns carry the chain hops from pin to pin on M4
@@ -230,8 +236,19 @@ repeaters from the crowded east end of the band into the channel between
 columns 3 and 4, and 99 of the router's 123 violations were shorts to the
 tiles beside them. Placement blockages now cover every such channel between
 its row end caps, and 1.7 um of each strip beside a tile's pin edge, where
-the router reaches the stream pins of the chain turn and entry. The flow then repairs slew, capacitance and setup and
-legalizes. Timing is reported at SS with the functional constraints, which
+the router reaches the stream pins of the chain turn and entry.
+
+The SRAM rows leave about 3 um to the inner tile rows above and below them.
+Every wire from the band to the inner tiles' pin edges passes through these
+strips, and on the fourth routed top a level-3 clock buffer and a slew split
+stood in the strip at the mouth of the channel between columns 3 and 4.
+Their net took 93 ps of wire delay at FF there and lay behind 94 hold misses
+at pixel stage 2. The strips over the SRAMs therefore get keep-outs, row by
+row between the taps, through placement and the clock tree. They are
+removed ahead of the tree stage's repair, because with them in place 111 of
+its hold buffers found no site within 100 um of the SRAM pins.
+
+The flow then repairs slew, capacitance and setup and legalizes. Timing is reported at SS with the functional constraints, which
 carry the 5% derates and the real clock uncertainty.
 
 Placed result

@@ -512,7 +512,8 @@ arrivals are even but which spans more than 40 um are split at the median
 the same way, and the driver moves to the half that it keeps. Any other net
 over the limit gets the next larger buffer. After the edits the SDC is read
 again, so that the port budgets follow the new mean, and slew, setup and
-hold are repaired (hold with 10 ps of margin). The unchanged cells are
+hold are repaired (hold with 20 ps of margin, since on the fourth layout
+paths left at +10 ps missed by up to 36.9 ps after the new route). The unchanged cells are
 locked while the new, moved and resized ones are legalized, and the
 placement is saved (``5_3_eco_placed.odb``). Every signal wire is then
 removed and the whole top is routed again, globally and in detail with up

@@ -377,7 +377,10 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before}]
 unset_clock_uncertainty -hold $late_clock_pins
 repair_timing -setup -setup_margin 20 -repair_tns 100
-detailed_placement -max_displacement {100 100}
+if {[catch {detailed_placement -max_displacement {100 100}} message]} {
+  write_db $build_dir/4_cts_unplaced.odb
+  error $message
+}
 check_placement -verbose
 puts "hold repair: $hold_buffers buffers"
 

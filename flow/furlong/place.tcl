@@ -105,7 +105,9 @@ foreach box $srams {
 }
 
 # The strips' rows keep their taps, so the keep-outs are laid row by row in
-# the spaces between them.
+# the spaces between them. The tile tree's edge buffers, leaves and delay
+# buffers stand in these strips at the tile columns, the column pairs and the
+# centre (cts.tcl), so 4 um on either side of those stay free as well.
 set taps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} {
@@ -113,6 +115,17 @@ foreach inst [$block getInsts] {
     dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "furlong_tile"} {
+    lappend columns [expr {round([[[$inst findITerm core_clk] getBBox] xCenter] / double($dbu)) * $dbu}]
+  }
+}
+set columns [lsort -integer -unique $columns]
+set tree_x [concat $columns [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+  [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}] [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]]]
+set tree_room [expr {round(4.0 * $dbu)}]
+set tree_windows [lmap x $tree_x {list [expr {$x - $tree_room}] [expr {$x + $tree_room}]}]
 set pieces 0
 foreach area [dict keys $sram_keepouts] {
   lassign $area x0 y0 x1 y1
@@ -122,11 +135,11 @@ foreach area [dict keys $sram_keepouts] {
     set low [expr {max($x0, [$box xMin])}]
     set high [expr {min($x1, [$box xMax])}]
     if {$high <= $low} continue
-    set row_taps {}
+    set row_taps $tree_windows
     if {[dict exists $taps [$box yMin]]} {
-      set row_taps [lsort -integer -index 0 [dict get $taps [$box yMin]]]
+      set row_taps [concat $row_taps [dict get $taps [$box yMin]]]
     }
-    foreach tap [concat $row_taps [list [list $high $high]]] {
+    foreach tap [concat [lsort -integer -index 0 $row_taps] [list [list $high $high]]] {
       lassign $tap tap_low tap_high
       if {$tap_high <= $low} continue
       if {min($tap_low, $high) > $low} {
