@@ -238,16 +238,6 @@ tiles beside them. Placement blockages now cover every such channel between
 its row end caps, and 1.7 um of each strip beside a tile's pin edge, where
 the router reaches the stream pins of the chain turn and entry.
 
-The SRAM rows leave about 3 um to the inner tile rows above and below them.
-Every wire from the band to the inner tiles' pin edges passes through these
-strips, and on the fourth routed top a level-3 clock buffer and a slew split
-stood in the strip at the mouth of the channel between columns 3 and 4.
-Their net took 93 ps of wire delay at FF there and lay behind 94 hold misses
-at pixel stage 2. The strips over the SRAMs therefore get keep-outs, row by
-row between the taps, through placement and the clock tree. They are
-removed ahead of the tree stage's repair, because with them in place 111 of
-its hold buffers found no site within 100 um of the SRAM pins.
-
 The flow then repairs slew, capacitance and setup and legalizes. Timing is reported at SS with the functional constraints, which
 carry the 5% derates and the real clock uncertainty.
 

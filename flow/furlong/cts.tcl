@@ -329,20 +329,6 @@ estimate_parasitics -placement
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 
-# Strips along the SRAMs
-# Their keep-outs, one row tall, kept the tree's buffers out of them. The
-# repair below may use them: with the keep-outs in place, 111 of its 4,039
-# hold buffers found no site within 100 um beside the SRAM pins.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set strips 0
-foreach blockage [$block getBlockages] {
-  if {[[$blockage getBBox] getDY] <= $row_height} {
-    odb::dbBlockage_destroy $blockage
-    incr strips
-  }
-}
-puts "keep-outs along the SRAMs: $strips removed"
-
 # Repair
 # Hold at both corners with a margin for routing, then setup again, since
 # hold buffers sit on paths that setup also uses.
