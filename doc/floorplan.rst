@@ -227,8 +227,9 @@ again in that order once the full placement has put every register in the
 band. The first stitch only guides that placement. A snake over rows of the
 whole band had given hops of up to 350 um where a row crossed the SRAMs,
 each with a lockup latch and a long buffered wire behind it, and the three
-setup misses of the fourth routed top lay on such hops. Synthesis leaves one tie cell of each kind, so
-each load gets its own.
+setup misses of the fourth routed top lay on such hops.
+
+Synthesis leaves one tie cell of each kind, so each load gets its own.
 
 The channels between tile columns carry the chain hops from pin to pin on M4
 and M6, and take no cells. In the second routed top, legalization had moved

@@ -531,7 +531,10 @@ SS, and the port registers below them stayed up to 95 ps after the mean
 the fourth layout's ECO split only four nets and upsized one buffer, and
 its port registers came out within 76.0 ps of the mean, but hold misses of
 up to 36.9 ps at FF still came back after its route, on paths that its
-repair had met (``runs/furlong_route4.rst``).
+repair had met (``runs/furlong_route4.rst``). Traced on that layout, only
+23 of the 235 misses captured through a net that the ECO had split. 94
+came from one clock net that the router had detoured through the strip
+above the SRAMs, and most of the rest were within 10 ps.
 
 A lighter ECO was tried on the second routed top and dropped. It kept the
 wires of the nets that the repair left alone: repair added 1,849 hold
