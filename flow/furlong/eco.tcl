@@ -72,10 +72,12 @@ report_worst_slack -min -digits 1
 # the nets that it makes count pin loads alone.
 # On the fourth layout, paths that this repair left at +10 ps of hold missed
 # by up to 36.9 ps after the route below. 74 of the 133 misses away from the
-# pixel pipe were within 10 ps, so the margin is now 20 ps.
+# pixel pipe were within 10 ps, so the margin is now 20 ps. At that margin
+# the fifth layout had 4,164 endpoints to mend, and a limit of 5% stopped
+# the repair at 3,072 buffers (RSZ-0060).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
 stage_reports 5_3_eco_repair
 
 # Only new, moved and resized cells are legalized, so that the rest of the timing
