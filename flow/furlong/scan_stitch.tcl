@@ -150,19 +150,80 @@ proc chain_tail {chain} {
   set sink [$::block findBTerm "scan_out\[$chain\]"]
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""
+    set loads [llength [[$sink getNet] getBTerms]]
     foreach iterm [[$sink getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
     }
     if {$driver eq ""} break
-    if {[string match SDFH* [[$driver getMaster] getName]]} {
+    # A buffer that also drives other loads carries the flop's function as
+    # well, so the chain's end is the pin below it. The timing-driven
+    # placement buffers some last flops' outputs, and moving such a buffer
+    # to the new last flop rewired its other loads.
+    if {[string match SDFH* [[$driver getMaster] getName]] || $loads > 1 ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
       return $sink
     }
     set sink [$driver findITerm A]
-    if {$sink eq "NULL"} break
   }
   error "scan chain $chain: no last flop ahead of scan_out"
+}
+
+# The source of a net through buffers: the driving pin of the first other
+# cell, or the port
+proc logical_source {net} {
+  set key [$net getId]
+  if {[dict exists $::net_sources $key]} {
+    return [dict get $::net_sources $key]
+  }
+  set source [trace_source $net]
+  dict set ::net_sources $key $source
+  return $source
+}
+
+proc trace_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [lmap bterm [$net getBTerms] {$bterm getName}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sources of every input pin and output port apart from the scan path
+proc functional_sources {} {
+  set ::net_sources [dict create]
+  set sources [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || $net eq "NULL"} continue
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [logical_source $net]
+    }
+  }
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    dict set sources [$bterm getName] [logical_source [$bterm getNet]]
+  }
+  return $sources
 }
 
 # Removes buffers left without loads when a chain is stitched again, back
@@ -192,6 +253,9 @@ proc remove_dead_buffers {net} {
 # The flow stitches twice: after a first rough placement, and again once the
 # registers have their places, keeping the port buffers at each chain's ends.
 set restitch [info exists scan_restitch]
+if {$restitch} {
+  set sources_before [functional_sources]
+}
 foreach {clock chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
   set flops [curve_order [dict get $domains $clock]]
   set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
@@ -268,4 +332,20 @@ foreach {clock chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
   set hops [lsort -real $hops]
   puts [format "Scan hops on %s: median %.1f um, longest %.1f um, %d over 20 um" $clock \
     [lindex $hops [expr {[llength $hops] / 2}]] [lindex $hops end] [llength [lmap hop $hops {expr {$hop > 20 ? 1 : [continue]}}]]]
+}
+
+# Stitching again must leave every other pin on the source that it had.
+if {$restitch} {
+  set changed 0
+  set sources_after [functional_sources]
+  dict for {pin source} $sources_after {
+    if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
+      puts "Scan stitch: $pin now from $source"
+      incr changed
+    }
+  }
+  if {$changed || [dict size $sources_after] != [dict size $sources_before]} {
+    error "scan stitch: $changed pins outside the scan path changed their source"
+  }
+  puts "Scan stitch: [dict size $sources_before] pins outside the scan path keep their sources"
 }
