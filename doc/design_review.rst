@@ -115,7 +115,10 @@ First review
        over the descriptor SRAMs, ``runs/furlong_route3.rst``; 317 on the
        ECO's new global route, 282 of it on M6, ``runs/furlong_eco.rst``;
        252 at the end of the fourth layout's global route stage and 337 on
-       its ECO's, ``runs/furlong_route4.rst``).
+       its ECO's, ``runs/furlong_route4.rst``). With the scan chains
+       stitched again after placement, the fifth layout's global route stage
+       ends with no overflow and its ECO's global route has 152, but that
+       layout's netlist failed equivalence (``runs/furlong_route5.rst``).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor

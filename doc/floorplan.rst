@@ -227,7 +227,11 @@ again in that order once the full placement has put every register in the
 band. The first stitch only guides that placement. A snake over rows of the
 whole band had given hops of up to 350 um where a row crossed the SRAMs,
 each with a lockup latch and a long buffered wire behind it, and the three
-setup misses of the fourth routed top lay on such hops.
+setup misses of the fourth routed top lay on such hops. The second stitch
+ends each chain at the pin below any buffer that also drives other loads,
+and it stops with an error if a pin outside the scan path changes its
+source, because a walk through such a buffer once rewired five functional
+pins (``runs/furlong_route5.rst``).
 
 Synthesis leaves one tie cell of each kind, so each load gets its own.
 

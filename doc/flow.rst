@@ -513,7 +513,9 @@ the same way, and the driver moves to the half that it keeps. Any other net
 over the limit gets the next larger buffer. After the edits the SDC is read
 again, so that the port budgets follow the new mean, and slew, setup and
 hold are repaired (hold with 20 ps of margin, since on the fourth layout
-paths left at +10 ps missed by up to 36.9 ps after the new route). The unchanged cells are
+paths left at +10 ps missed by up to 36.9 ps after the new route, and with
+up to 10% more buffers, which the fifth layout's 5,634 hold buffers
+needed). The unchanged cells are
 locked while the new, moved and resized ones are legalized, and the
 placement is saved (``5_3_eco_placed.odb``). Every signal wire is then
 removed and the whole top is routed again, globally and in detail with up
@@ -532,9 +534,9 @@ the fourth layout's ECO split only four nets and upsized one buffer, and
 its port registers came out within 76.0 ps of the mean, but hold misses of
 up to 36.9 ps at FF still came back after its route, on paths that its
 repair had met (``runs/furlong_route4.rst``). Traced on that layout, only
-23 of the 235 misses captured through a net that the ECO had split. 94
-came from one clock net that the router had detoured through the strip
-above the SRAMs, and most of the rest were within 10 ps.
+23 of the 235 misses captured through a net that the ECO had split, while
+194 captured through one buffer, ``clkbuf_3_6_1_core_clk``, whose 110 um
+input net from the channel mouth took 93.5 ps at FF.
 
 A lighter ECO was tried on the second routed top and dropped. It kept the
 wires of the nets that the repair left alone: repair added 1,849 hold

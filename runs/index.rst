@@ -27,7 +27,11 @@ top, second route         033dfc5    GDS, views    -8.3      -8.3      -8.3     
 top, third route          7589a27    GDS, views    -58.5     -460.3    -58.5     -55.8     246    49 router    5,685
 top, first ECO            1754830    GDS, views    -39.4     -141.3    -39.4     -70.2     317    68 router    5,858
 top, fourth layout        5eef8ef    GDS, views    -54.7     -85.9     -54.7     -36.9     337    73 router    5,806
+top, fifth layout *       f9abe94    GDS, views    -19.9     -23.2     -19.9     -37.0     152    25 router    5,985
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
+
+\* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
+since fixed) and fails equivalence, so its figures are physical only.
 
 Records:
 
@@ -60,6 +64,11 @@ Records:
   joined across the strips, the clock tree mended on the global routes and
   the tile pins balanced again in the ECO, its sign-off runs and own
   checks, and the picture ``furlong_route4.png``.
+* ``furlong_route5.rst``: the top rebuilt from its power grid with the
+  chains stitched again after placement and a larger ECO hold margin,
+  the placement keep-outs that were tried and dropped, the stitching fault
+  that sign-off's equivalence check found, and the picture
+  ``furlong_route5.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

@@ -28,6 +28,12 @@ floorplan with the clock tree mended on the global routes and the power
 grid's M8 joined across the strips, passes the IR drop check and halves the
 port skew and hold misses of the first ECO, but its setup, hold, clock skew
 and slew, routing, DRC and LVS are not met (`runs/furlong_route4.rst`).
+A fifth layout, with the scan chains stitched again after placement, routed
+with far fewer violations, but a fault in that stitch rewired five
+functional pins, so its netlist fails equivalence and its figures are not
+used below (`runs/furlong_route5.rst`). The fault is fixed and the stitch
+now checks every other pin's source, but the top has not been rebuilt to
+the end with the fix.
 The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
@@ -35,9 +41,9 @@ The tile's figures come from its passing sign-off run on the RTL of commit
 b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
 come from its fourth layout, built from the floorplan to views with the
 flow of commit 5eef8ef, from three sign-off runs on it, split by check, and
-from the project's own checks. The power grid script was changed after that
-run, to keep its new M8 pieces clear of M8 spacing, and the top has not been
-rebuilt with it. The global route stage has not repeated
+from the project's own checks. The flow has changed since that run (power
+grid, scan stitching and ECO hold margin), and no layout with a correct
+netlist has been built with the new flow. The global route stage has not repeated
 exactly between runs of the same inputs, so a clean `make signoff` may not
 reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
@@ -97,6 +103,16 @@ passes at SS and FF, the result hops into the band included (design
 review B4).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
+
+- The top has to be rebuilt to the end with the fixed scan stitch. On the
+  fifth layout, whose netlist failed equivalence through that fault, the
+  router left 25 violations instead of 73 (none at the channel mouth),
+  LVS found 4 signal shorts and no supply short, DRC one marker (85
+  before, the M8 spacing markers gone with the fixed grid), port skew was
+  met, hold missed by 37.0 ps at FF on 54 endpoints and setup
+  by 19.9 ps on 2. 21 of those hold misses capture through clock nets that
+  the ECO split, whose wires its hold repair could not see
+  (`runs/furlong_route5.rst`).
 
 - The top's ECO ends its detailed route with 73 router violations, at the
   mouth of the channel between tile columns 3 and 4 beside the band, the
