@@ -91,7 +91,7 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 
 # Incremental repair of what the extracted routing still misses
 # It ends in a detailed route, so it runs on the route's threads.
-$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl flow/furlong/clock_edits.tcl \
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl flow/furlong/clock_edits.tcl flow/furlong/clock_estimate.tcl \
     flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 

@@ -8,6 +8,7 @@ read_db $build_dir/5_2_route.odb
 source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
 source flow/furlong/clock_edits.tcl
+source flow/furlong/clock_estimate.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -57,10 +58,32 @@ report_tile_pins $tiles
 # On the third route, one level-3 net drove 27 buffers across the band's
 # east end with 258 ps of slew at SS, and the port registers below it came
 # up to 108 ps after the mean. The new and edited clock nets have no
-# extracted wires until the route below, so their arrivals here are early by
-# their wire delay.
+# extracted wires until the route below, so they get the estimate that
+# follows.
 # The limit is the SDC's on clock pins, in ps.
 puts "clock edits: [mend_clock_slew 60 eco]"
+
+# Wire estimates for the edited clock nets (clock_estimate.tcl): every net
+# on a clock buffer that this stage added
+set edited {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clock_split_eco_* $name] && ![string match clock_tile_delay_*_eco_* $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend edited $net
+  }
+}
+set edited [lsort -unique $edited]
+if {[llength $edited]} {
+  foreach line [clock_estimate::merge $edited $build_dir/5_3_eco_before.spef $build_dir/5_3_eco_edited.spef] {
+    puts $line
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco_edited.spef
+  }
+}
 
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
