@@ -113,7 +113,29 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement -max_displacement {100 100}
+# The sixth layout's repair left 26 of 4,404 hold buffers without a free
+# site within 100 um (DPL-0036), with the old cells locked and again with
+# them free. New cells inside the placement keep-outs are listed (the
+# channels between tile columns take no cells, and their nearest rows may lie
+# over 100 um away in the band or the die's edge strips), and the
+# legalizer runs again with a vertical reach of 250 um.
+if {[catch {detailed_placement -max_displacement {100 100}} message]} {
+  puts "eco: legalization failed ($message), again with a vertical reach of 250 um"
+  set keepouts [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+      if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] &&
+          [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
+        puts [format "eco: %s in a keep-out at (%.1f, %.1f)" [$inst getName] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        break
+      }
+    }
+  }
+  detailed_placement -max_displacement {100 250}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
