@@ -13,7 +13,7 @@ TILE_GDS := $(TILE)/6_final.gds
 # The tile's latest clock report gives its insertion delay.
 TILE_CLOCK_REPORT = $(lastword $(sort $(wildcard $(TILE)/reports/*_clock.rpt)))
 
-.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top final-top gds-top views-top \
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top vt-top final-top gds-top views-top \
   check-floorplan early-top signoff-top top clean-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -23,6 +23,7 @@ cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_3_eco.odb
+vt-top: $(TOP)/5_4_vt.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 views-top: $(TOP)/furlong.lef $(TOP)/furlong_ss.lib $(TOP)/furlong_ff.lib
@@ -100,9 +101,25 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	  flow/furlong/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 	@test -f $@
 
-# The finish starts from the ECO unless TOP_ECO=0.
+# Vt swaps on the ECO's routed database for its last setup, hold and slew
+# misses: no cell moves and no wire changes. The first session chooses the
+# swaps on its own extraction, the second makes them on a fresh copy.
+$(TOP)/stamps/vt: $(TOP)/5_3_eco.odb flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl $(TOP_TIMING) \
+    $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_4_vt.odb: $(TOP)/stamps/vt
+	@rm -f $(TOP)/5_4_vt_swaps.txt
+	$(RUN_TOP) flow/furlong/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
+	@test -f $(TOP)/5_4_vt_swaps.txt
+	$(RUN_TOP) flow/furlong/eco_vt_apply.tcl 2>&1 | tee $(TOP)/logs/5_4_vt_apply.log
+	@test -f $@
+
+# The finish starts from the Vt swaps unless TOP_VT=0, and from the ECO
+# unless TOP_ECO=0 as well.
 TOP_ECO ?= 1
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP)/5_3_eco.odb,$(TOP)/5_2_route.odb)
+TOP_VT ?= 1
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT)),$(TOP)/5_4_vt.odb,$(TOP)/5_3_eco.odb),$(TOP)/5_2_route.odb)
 
 $(TOP)/stamps/final: $(TOP_ROUTED) flow/furlong/final.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp,$(TOP_ROUTED))
