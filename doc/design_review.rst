@@ -119,6 +119,11 @@ First review
        stitched again after placement, the fifth layout's global route stage
        ends with no overflow and its ECO's global route has 152, but that
        layout's netlist failed equivalence (``runs/furlong_route5.rst``).
+       The sixth layout, with a correct netlist, ends its global route
+       stage with 181 overflow and its ECO's global route with 172; 7 of
+       the ECO's 15 router violations are metal spacing to the tiles'
+       west edges in the west strip beside tiles 4 and 12
+       (``runs/furlong_route6.rst``).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor

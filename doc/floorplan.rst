@@ -41,9 +41,10 @@ A strip carries one chain turn or entry, which is the 560 nets of the stream
 of the result chain. In 15 um the vertical layers have 416 tracks on M3, 312
 on M5 and 234 on M7. The power straps take about 5% of M5 and 12% of M7, so
 about 918 tracks remain, and 70% of them (643) covers the 602 nets. The
-channels between tiles carry only pin-to-pin hops of a few microns, and hold
-repeaters and clock buffers in the 4 um of rows left between the 1 um
-keep-outs.
+channels between tile columns carry only pin-to-pin hops of a few microns
+and take no cells (see Placement below). Hold buffers that the ECO puts on
+those hops are legalized into the channels between tile rows or the band,
+up to 119 um away at the die's north and south edges.
 
 Tile arrays
 -----------

@@ -350,7 +350,8 @@ target                       result                          script
 ``make cts-top``             ``4_cts.odb``                   ``cts.tcl``, ``scan_lockup.tcl``, ``clock_edits.tcl``
 ``make grt-top``             ``5_1_grt.odb``                 ``grt.tcl``, ``clock_edits.tcl``
 ``make route-top``           ``5_2_route.odb``               ``route.tcl``
-``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``
+``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``
+``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
 ``make gds-top``             ``6_final.gds``                 KLayout, ORFS ``def2stream.py``
@@ -496,8 +497,9 @@ Detailed route and ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``route.tcl`` runs the detailed router for at most 20 passes. The finish
-starts from the ECO's database (``5_3_eco.odb``), or from the route's with
-``make final-top TOP_ECO=0``.
+starts from the Vt ECO's database (``5_4_vt.odb``), from the ECO's
+(``5_3_eco.odb``) with ``make final-top TOP_VT=0``, or from the route's
+with ``TOP_ECO=0``.
 
 ``eco.tcl`` extracts the routed top and reads the parasitics at both
 corners before the SDC, because the port delays count from the registers'
@@ -522,21 +524,45 @@ removed and the whole top is routed again, globally and in detail with up
 to 30 passes, because the detailed router of this build takes wires already
 in the database as obstacles.
 
-The edited clock nets and the repair's new nets have no extracted wires
-until that route, and the resizer has no other estimate beside extracted
-parasitics (EST-0027), so during the ECO they count pin loads alone. Their
-arrivals are therefore early by their wire delay, which the route brings
-back. On its first run, on the third route's database, the split nets at
-the band's east end came out of the route with up to 161.5 ps of slew at
-SS, and the port registers below them stayed up to 95 ps after the mean
-(``runs/furlong_eco.rst``). With the edits made on the global routes first,
-the fourth layout's ECO split only four nets and upsized one buffer, and
-its port registers came out within 76.0 ps of the mean, but hold misses of
-up to 36.9 ps at FF still came back after its route, on paths that its
-repair had met (``runs/furlong_route4.rst``). Traced on that layout, only
-23 of the 235 misses captured through a net that the ECO had split, while
-194 captured through one buffer, ``clkbuf_3_6_1_core_clk``, whose 110 um
-input net from the channel mouth took 93.5 ps at FF.
+The edited clock nets have no extracted wires until that route, and the
+resizer has no other estimate beside extracted parasitics (EST-0027). On the
+fifth layout, whose ECO timed them with pin loads alone, 21 of the 54 hold
+misses at FF after the route captured through the two nets that it had
+split (``runs/furlong_route5.rst``). Every net on a clock buffer that the
+ECO adds therefore gets a wire estimate (``clock_estimate.tcl``): a
+rectilinear spanning tree from the driver over its loads, 10% longer, at
+M5's capacitance from the platform's ``setRC.tcl`` and 25 ohm/um. The
+estimate replaces the net's section of the extracted SPEF, and the merged
+file is read for both corners, since reading a second SPEF alone drops every
+other net's parasitics. In a trial session on the fifth layout's routed
+database, one split net and its parent so estimated put their loads within
+5 ps of the extracted FF arrivals (up to 9 ps early at M5's own 19.3
+ohm/um). The repair's own new nets still count pin loads alone until the
+route.
+
+The repair can put hold buffers at tile pins inside the keep-outs of the
+channels between tile columns, where no row is free within 100 um at the
+die's north and south edges. If legalization fails, the new cells inside a
+keep-out are listed and the legalizer runs again with a vertical reach of
+250 um. On the sixth layout 26 buffers on the result hops from tile 14 to
+13 and from tile 6 to 5 went so into the channel between tile rows, up to
+118.7 um away (``runs/furlong_route6.rst``).
+
+The route after the repair brings back a few misses: on the sixth layout
+-6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on
+the repair's parasitics. ``eco_vt.tcl`` then swaps cells between the R, L
+and SL flavours of one cell, which share footprint and pins, so that no
+cell moves and no wire changes: faster on failing setup paths and on the
+drivers of pins over the slew limit, slower on failing hold paths. A swap
+stays where it raises its endpoint's slack (or lowers the pin's slew) and
+leaves the other check's worst slack no lower, or at zero or above.
+Sequential cells, clock tree cells and the dont-use cells keep theirs. The
+session extracts the ECO's database and writes its choice to
+``5_4_vt_swaps.txt``, and ``eco_vt_apply.tcl`` makes the swaps on a fresh
+copy of that database, because extraction drops the router's patches from
+the database in memory. The finish starts from ``5_4_vt.odb`` unless
+``TOP_VT=0``. On the sixth layout it swapped 14 cells, and the finish read
++4.2 ps setup and +2.5 ps hold.
 
 A lighter ECO was tried on the second routed top and dropped. It kept the
 wires of the nets that the repair left alone: repair added 1,849 hold
