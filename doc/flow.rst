@@ -350,8 +350,8 @@ target                       result                          script
 ``make cts-top``             ``4_cts.odb``                   ``cts.tcl``, ``scan_lockup.tcl``, ``clock_edits.tcl``
 ``make grt-top``             ``5_1_grt.odb``                 ``grt.tcl``, ``clock_edits.tcl``
 ``make route-top``           ``5_2_route.odb``               ``route.tcl``
-``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``
-``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``
+``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``, ``extraction.tcl``
+``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
 ``make gds-top``             ``6_final.gds``                 KLayout, ORFS ``def2stream.py``

@@ -93,7 +93,7 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 # Incremental repair of what the extracted routing still misses
 # It ends in a detailed route, so it runs on the route's threads.
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb flow/furlong/eco.tcl flow/furlong/clock_edits.tcl flow/furlong/clock_estimate.tcl \
-    flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+    flow/furlong/extraction.tcl flow/furlong/tile_routing_copy.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
@@ -104,8 +104,8 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 # Vt swaps on the ECO's routed database for its last setup, hold and slew
 # misses: no cell moves and no wire changes. The first session chooses the
 # swaps on its own extraction, the second makes them on a fresh copy.
-$(TOP)/stamps/vt: $(TOP)/5_3_eco.odb flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl $(TOP_TIMING) \
-    $(TOP_STAGE) FORCE
+$(TOP)/stamps/vt: $(TOP)/5_3_eco.odb flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl flow/furlong/extraction.tcl \
+    $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/5_4_vt.odb: $(TOP)/stamps/vt

@@ -103,6 +103,20 @@ proc report_tile_pins {tiles} {
   puts [format "register tree: mean arrival %.1f ps at SS, %.1f ps at FF" [register_mean slow] [register_mean fast]]
 }
 
+# A net's driving pin ("" if none) and its input pins
+proc driver_and_loads {db_net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [list $driver $loads]
+}
+
 # Clock nets of the tree whose loads see more than the limit at SS are
 # mended once, from the timing before any edit. Loads that come more than
 # 15 ps after the net's earliest load move to a new buffer of the driver's
@@ -117,15 +131,7 @@ proc mend_clock_slew {limit suffix} {
   set upsizes {}
   foreach db_net [$::block getNets] {
     if {[$db_net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    lassign [driver_and_loads $db_net] driver loads
     if {$driver eq "" || ![llength $loads]} continue
     set master [[[$driver getInst] getMaster] getName]
     if {$master ni $sizes} continue

@@ -59,15 +59,8 @@ proc clock_estimate::tree {driver loads} {
 proc clock_estimate::section {net} {
   variable r_per_um
   variable c_per_um
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
+  # driver_and_loads is clock_edits.tcl's, which the ECO sources first.
+  lassign [driver_and_loads $net] driver loads
   if {$driver eq "" || ![llength $loads]} {
     error "clock estimate: net [$net getName] has no driver or no loads"
   }

@@ -9,6 +9,7 @@ source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
 source flow/furlong/clock_edits.tcl
 source flow/furlong/clock_estimate.tcl
+source flow/furlong/extraction.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -22,12 +23,7 @@ set_dont_use $dont_use_cells
 # mean clock arrival. Read the other way round, the mean came from unloaded
 # clock nets and the descriptor inputs' hold looked 26 ps worse than at
 # sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_eco_before.spef
-}
+read_own_extraction $build_dir/5_3_eco_before.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

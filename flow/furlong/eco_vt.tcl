@@ -17,15 +17,11 @@ set_thread_count $threads
 read_db $build_dir/5_3_eco.odb
 source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
+source flow/furlong/extraction.tcl
 set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_vt.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_4_vt.spef
-}
+read_own_extraction $build_dir/5_4_vt.spef
 # Port delays count from the mean clock arrival, so the SDC follows the
 # parasitics.
 set ::clock_tree_built 1
