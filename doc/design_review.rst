@@ -140,6 +140,12 @@ First review
        SRAM input pin is among the 480 hold misses at FF either
        (``runs/furlong_eco.rst``), nor among the 235 of the fourth layout
        (``runs/furlong_route4.rst``).
+       On the sixth layout hold is met at every corner after the Vt ECO;
+       before it the one miss at FF ended at a stream source register. Its
+       finish lands the coordinate, match and correspondence SRAM clock pins
+       at 572.1 to 572.8 ps at SS, about 75 ps ahead of the register mean of
+       647.0 ps, and the descriptor SRAMs' at 624.9 to 698.5 ps
+       (finish report, ``runs/furlong_route6.rst``).
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -167,6 +173,9 @@ First review
        fourth layout all 32 hops pass at SS and FF in both modes, the worst
        by +3.5 ps at FF (tile 6 to 7), and that result hop by +38.2 ps
        (``runs/furlong_route4.rst``).
+       On the sixth layout all 32 hops pass at SS and FF in both modes, the
+       worst by +6.6 ps at FF (tile 9 to 10), and the whole top meets setup
+       and hold in flat timing (``runs/furlong_route6.rst``).
 
 Second review
 -------------

@@ -28,6 +28,7 @@ top, third route          7589a27    GDS, views    -58.5     -460.3    -58.5    
 top, first ECO            1754830    GDS, views    -39.4     -141.3    -39.4     -70.2     317    68 router    5,858
 top, fourth layout        5eef8ef    GDS, views    -54.7     -85.9     -54.7     -36.9     337    73 router    5,806
 top, fifth layout *       f9abe94    GDS, views    -19.9     -23.2     -19.9     -37.0     152    25 router    5,985
+top, sixth layout         0c677fc    GDS, views    0         0         +4.3      +2.5      172    15 router    6,093
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
@@ -69,6 +70,10 @@ Records:
   the placement keep-outs that were tried and dropped, the stitching fault
   that sign-off's equivalence check found, and the picture
   ``furlong_route5.png``.
+* ``furlong_route6.rst``: the top rebuilt from placement with the fixed
+  scan stitch, the ECO's wire estimate for its clock edits and the Vt ECO,
+  its sign-off runs before and after the Vt ECO and own checks, and the
+  picture ``furlong_route6.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

@@ -9,7 +9,7 @@ top's own loader, correspondence builder, sampler and control. The pixel bus
 from the ISP to the encoder passes through the block in exactly three
 register stages.
 
-![Routed top level](runs/furlong_route4.png)
+![Routed top level](runs/furlong_route6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -23,27 +23,24 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS on the routed tile, again on the RTL of
 commit b16edd7 (`runs/furlong_tile_signoff.rst`). The top goes through
-every stage to GDS and views. Its fourth layout, rebuilt from the
-floorplan with the clock tree mended on the global routes and the power
-grid's M8 joined across the strips, passes the IR drop check and halves the
-port skew and hold misses of the first ECO, but its setup, hold, clock skew
-and slew, routing, DRC and LVS are not met (`runs/furlong_route4.rst`).
-A fifth layout, with the scan chains stitched again after placement, routed
-with far fewer violations, but a fault in that stitch rewired five
-functional pins, so its netlist fails equivalence and its figures are not
-used below (`runs/furlong_route5.rst`). The fault is fixed and the stitch
-now checks every other pin's source, but the top has not been rebuilt to
-the end with the fix.
+every stage to GDS and views. Its sixth layout, rebuilt from placement with
+the fixed scan stitch, the ECO's wire estimate for its clock edits and a
+final Vt ECO, meets setup and hold at every corner in both modes, clock pin
+slew and DRC, and its netlist passes equivalence, the RTL and gate-level
+runs and power. It still misses port skew (15 registers), slew at SS (13
+pins), routing (15 router violations), LVS (one short, VSS to a pixel bit),
+and IR drop on VDD by 0.005 points (`runs/furlong_route6.rst`).
 The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
 The tile's figures come from its passing sign-off run on the RTL of commit
 b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
-come from its fourth layout, built from the floorplan to views with the
-flow of commit 5eef8ef, from three sign-off runs on it, split by check, and
-from the project's own checks. The flow has changed since that run (power
-grid, scan stitching and ECO hold margin), and no layout with a correct
-netlist has been built with the new flow. The global route stage has not repeated
+come from its sixth layout, built from placement to the detailed route with
+the flow of commit 8304e28 and from the ECO on with that of commit 0c677fc
+(the ECO of d957a3a and the Vt ECO of 0c677fc), from three sign-off runs on
+it, split by check, and from the project's own checks. Commit 854fa21 only
+moves code that the ECO and the Vt ECO repeated into shared procedures; the
+Vt ECO chose the same swaps with it. Later commits change records only. The global route stage has not repeated
 exactly between runs of the same inputs, so a clean `make signoff` may not
 reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
@@ -53,26 +50,26 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, b16edd7 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, b16edd7 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, b16edd7 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | -54.7 ps on 3 endpoints in func mode (scan data pins behind lockup latches); pixel outputs met, missed | top sign-off, fourth layout 5eef8ef |
-| hold, top at FF | >= 0 | -36.9 ps on 235 endpoints (102 pixel stage 2 registers up to 19.9 ps, 5 descriptor port registers), none at a tile or SRAM; -13.4 ps on 2 at SS, missed | top sign-off, fourth layout 5eef8ef |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +4.3 ps in func mode, +603.2 ps in shift mode, routed and extracted; met at TT and FF too | top sign-off, sixth layout 0c677fc |
+| hold, top at FF | >= 0 | +2.5 ps in both modes; +14.6 ps at TT, +25.7 ps at SS | top sign-off, sixth layout 0c677fc |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, b16edd7 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, b16edd7 |
-| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, fourth layout 5eef8ef |
+| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, sixth layout 0c677fc |
 | mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | CI, dc797c5 |
 | mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, b16edd7 |
 | coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, b16edd7 |
 | tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, b16edd7 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
 | utilization, tile | 58% | 57.5% routed | tile sign-off, b16edd7 |
-| utilization, top band | 52% | 47.1% | layout targets, fourth layout 5eef8ef, below the target |
-| SLVT share | <= 28% | 3.0% top, 3.7% tile | layout targets, fourth layout 5eef8ef |
+| utilization, top band | 52% | 47.8% | layout targets, sixth layout 0c677fc, within the check's 5 points but below the target |
+| SLVT share | <= 28% | 2.5% top, 3.7% tile | layout targets, sixth layout 0c677fc |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 50 ps | 649 ps mean insertion at SS (finish report), clock pin slew at TT met, 21 pins over 60 ps at SS (own check), port skew 76.0 ps on 24 registers, missed | top sign-off and layout targets, fourth layout 5eef8ef |
+| clock, top | slew <= 60 ps, port registers within 50 ps | 647.0 ps mean insertion at SS; clock pin slew met at every corner (sign-off), but 28 clock tree pins over 60 ps at SS (own check, worst 143.0 ps at a buffer that the ECO split off); port skew 75.9 ps at SS on 15 registers, missed | top sign-off and layout targets, sixth layout 0c677fc |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 7589a27 |
-| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | fourth layout 5eef8ef |
+| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | sixth layout 0c677fc |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | 73 router violations, 8 LVS shorts, DRC 85 markers in 3 rules beyond a stock block's (74 of them M8 spacing at the power grid's new M8 pieces), missed | top sign-off, fourth layout 5eef8ef |
-| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.49% VDD, 1.03% VSS | tile sign-off 5d817a6, top sign-off fourth layout 5eef8ef |
+| DRC, LVS, top | clean | 15 router violations, 1 LVS short (VSS to `pixel_in_data[227]`), DRC no marker on the 580 windows that the deck samples, missed | top sign-off, sixth layout 0c677fc |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.5049% VDD (missed by 0.005 points), 1.17% VSS | tile sign-off 5d817a6, top sign-off sixth layout 0c677fc |
 
 RTL freeze is declared at commit 7733c49. The measured cell areas are
 7,177.6 um2 for the tile, 6,308 um2 for the top's own cells and 15,385 um2
@@ -92,53 +89,38 @@ model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
 frozen; the self-checking bench; constraints of both levels in both modes;
 every flow stage of both levels from synthesis to GDS and views; the tile's
 sign-off; the floorplan check and the placement checks of CI, each seen to
-fail on a bad input. CI runs coverage at both levels. On the top's fourth
+fail on a bad input. CI runs coverage at both levels. On the top's sixth
 layout these sign-off checks pass: lock, design, size, structure,
-crossings, placement, macros, grid, parasitics, corners, sdc, constrained,
-exceptions, levels, equiv, rtl, gatesim, power and ir. Scan shift through
-all 68 chains, the pixel bus and the four-state reset check pass on the
-top's final netlist. No chain input of a tile misses hold in the sign-off
-run, and in flat timing across both levels every one of the 32 chain hops
-passes at SS and FF, the result hops into the band included (design
-review B4).
+crossings, placement, macros, grid, parasitics, corners, slack, sdc,
+constrained, exceptions, levels, equiv, rtl, gatesim and power, and DRC on
+the windows that it samples. Scan shift through all 68 chains, the pixel
+bus and the four-state reset check pass on the top's final netlist.
+In flat timing across both levels (each level's final netlist and SPEF)
+setup and hold are met in func and shift mode at SS and FF, and every one
+of the 32 chain hops passes (design review B4).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- The top has to be rebuilt to the end with the fixed scan stitch. On the
-  fifth layout, whose netlist failed equivalence through that fault, the
-  router left 25 violations instead of 73 (none at the channel mouth),
-  LVS found 4 signal shorts and no supply short, DRC one marker (85
-  before, the M8 spacing markers gone with the fixed grid), port skew was
-  met, hold missed by 37.0 ps at FF on 54 endpoints and setup
-  by 19.9 ps on 2. 21 of those hold misses capture through clock nets that
-  the ECO split, whose wires its hold repair could not see
-  (`runs/furlong_route5.rst`).
-
-- The top's ECO ends its detailed route with 73 router violations, at the
-  mouth of the channel between tile columns 3 and 4 beside the band, the
-  west strip beside tile 12, the pixel column's ends, tile 8's edge and
-  two SRAM pins, where the global routes overflow (252 at the end of the
-  global route stage). LVS finds 8 shorts, VDD to VSS and a clock net
-  among them. The DRC deck, on 580 of the die's 2,900 windows, finds 85
-markers in three rules that stock blocks do not break: 11 at the router's
-shorts beside the band, and 74 of M8 spacing, where pieces of M8 that
-join the strips to the tiles' straps stand 19 nm from straps of their own
-rail. The power grid script has since been changed to keep those pieces
-clear, but the top has not been rebuilt with it.
-- Hold misses by 36.9 ps at FF on 235 endpoints and by 13.4 ps at SS on 2.
-  At FF, 102 are pixel stage 2 registers (up to 19.9 ps) and only 5 are
-  descriptor port registers, since the clock nets at the band's east end
-  are now mended on the global routes. The ECO's hold repair met every
-  path on its own parasitics, on which its split clock nets and new nets
-  had no wires. Setup misses by 54.7 ps on 3 scan data pins behind lockup
-  latches, whose scan hops cross the band.
-- 24 port registers are up to 76.0 ps from the mean against 50 ps at SS,
-  and 21 clock pins have up to 181.5 ps of slew at SS against 60, the
-  worst behind a clock net that the router shorted. 82 pins miss the
-  320 ps slew limit at SS (worst 485 ps).
-- The top's static IR drop on VDD (1.49%) passes its 1.5% share by 0.01
-  point, so a later change to the band's grid or power must be checked
-  against it.
+- The ECO's detailed route ends with 15 router violations. Seven are metal
+  spacing against the tiles' west edges in the west strip beside tiles 4
+  and 12, two are at SRAM pins, and six are where `pixel_in_data[227]`
+  leaves its M7 track over tile 5 and shorts to the tile and to VSS, which
+  is LVS's one short. That bit's drop to its repeater lies beside a VSS M7
+  piece in the channel between tile rows, 64 nm from its track, which the
+  pixel pin placement does not avoid (`runs/furlong_route6.rst`).
+- 15 port registers are up to 75.9 ps from the mean at SS against 50 ps
+  (the worst a descriptor input register), 5 at FF.
+- 13 pins miss the 320 ps slew limit at SS (worst 414.1 ps); none at TT
+  or FF. The project's own clock check finds 28 clock tree pins over 60 ps
+  at SS (worst 143.0 ps at the input of a buffer that the ECO split off)
+  and a register skew of 218.7 ps, where sign-off's clock pin slew passes.
+- The top's static IR drop on VDD is 1.5049% against its 1.5% share, at
+  the end of a row in the logic channel between the coordinate and match
+  SRAM stacks; every other 20 um square drops 1.43% or less.
+- The ECO puts 26 hold buffers of the result hops from tile 14 to 13 and
+  from tile 6 to 5 up to 118.7 um away, because the channel between those
+  tile columns takes no cells and no row is free near the die's edge; the
+  hops meet timing, but run about 115 um out and back.
 - The top's band utilization is 47.1% against 52%, because the tiles
   set the outline.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
