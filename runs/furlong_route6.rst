@@ -73,10 +73,10 @@ and +20.0 ps hold on its own parasitics. Legalization then failed::
     [INFO DPL-0034] Detailed placement failed on the following 26 instances:
     [ERROR DPL-0036] Detailed placement failed.
 
-A second start with every cell free failed on the same 26. All 26 were
-hold buffers on the result hops from tile 14 to tile 13 (24, at the die's
-south edge) and from tile 6 to tile 5 (2, at its north edge), placed by the
-repair at the tile pins in the keep-out of the channel between tile columns
+A second start with every cell free failed on the same 26. By their input
+nets, all 26 were hold buffers on the result hops from tile 14 to tile 13
+(24, at the die's south edge) and from tile 6 to tile 5 (2, at its north
+edge), placed by the repair at the tile pins in the keep-out of the channel between tile columns
 2 and 3 (x = 245.1 um), where no row is free within 100 um. With a vertical
 reach of 250 um the legalizer placed them, the farthest 118.7 um away in
 the channel between tile rows, so those hops now run about 115 um out and
@@ -84,7 +84,7 @@ back. The ECO's global route had 172 overflow, and its detailed route left
 15 violations after 30 passes (25 on the fifth layout) in 49.5 minutes
 (peak 21.7 GB).
 
-The finish read -6.0 ps setup and -4.6 ps hold on 6 and 1 endpoints. The Vt
+The finish read -6.0 ps setup (TNS -6.0 ps) and -4.6 ps hold. The Vt
 ECO then swapped 14 cells::
 
     vt before: setup -6.0 ps, hold -4.6 ps, 26 slew misses
