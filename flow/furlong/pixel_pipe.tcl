@@ -115,10 +115,15 @@ foreach input [pixel_bits in] output [pixel_bits out] {
 # outside the band therefore blocks its tracks, with a wire's width and
 # spacing on each side. In the band the bus can step aside. Before the power
 # grid exists every track is free.
+# The space that a strap needs comes from the layer's spacing table at the
+# strap's width: on M7 a wire wider than 33 nm needs 72 nm, against 32 nm for
+# a minimum wire. With the minimum alone, pixel_in_data[227] stood 64 nm from
+# a VSS M7 piece (0.544 um wide) in the channel between the north tile rows;
+# the router left the track over tile 5 and shorted it to the tile and to
+# VSS (the sixth layout's one LVS short).
 set layer [[ord::get_db_tech] findLayer $io_ver_layer]
 set grid [$block findTrackGrid $layer]
 lassign [$grid getGridPatternX 0] origin count step
-set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
 set blocked {}
 foreach net {VDD VSS} {
   set net [$block findNet $net]
@@ -127,6 +132,8 @@ foreach net {VDD VSS} {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
       if {[$wire yMin] >= $band_south && [$wire yMax] <= $band_north} continue
+      set clearance [expr {[$layer getWidth] / 2 + \
+        [$layer getSpacing [expr {[$wire xMax] - [$wire xMin]}] [expr {[$wire yMax] - [$wire yMin]}]]}]
       lappend blocked [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
     }
   }

@@ -65,6 +65,84 @@ foreach west $tile_boxes {
 }
 puts "keep-outs beside the tiles: $keepouts"
 
+# Row ends far from the grid
+# Each rail reaches a row's cells from the M5 straps that cross the row, a
+# strap of each rail every 5.4 um, so that no cell stands more than 2.7 um
+# along a rail from a strap of that rail. A strap stands over the row only
+# if it lies wholly inside the row's span, since the rail vias sit where a
+# strap crosses the rails. Where a row ends beside an SRAM, the last strap
+# of one rail may lie beyond the row's end: in the channel between the
+# coordinate and match SRAM stacks the rows end at x = 151.632 um, at the
+# edge of a VDD strap that has no via there, and their cells at the east end
+# stood 5.4 um from the nearest VDD strap. On the sixth layout they dropped
+# most on VDD, 1.5049% at (151.2, 287.8 um), against 1.1% 2.7 um further
+# west. The part of each row more than 2.7 um beyond the last strap of
+# either rail over it takes no cells.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m5} continue
+      lappend m5_straps [list $net [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {round($m5_pitch / 2 * $dbu)}]
+set row_end_blocks 0
+set row_end_area 0.0
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set low $row_x0
+  set high $row_x1
+  foreach net {VDD VSS} {
+    set first ""
+    set last ""
+    foreach strap $m5_straps {
+      lassign $strap other x0 y0 x1 y1
+      if {$other ne $net || $x0 < $row_x0 || $x1 > $row_x1 || $y0 >= [$box yMax] || $y1 <= [$box yMin]} continue
+      set centre [expr {($x0 + $x1) / 2}]
+      if {$first eq "" || $centre < $first} { set first $centre }
+      if {$last eq "" || $centre > $last} { set last $centre }
+    }
+    if {$first eq ""} {
+      error "row [$row getName] has no $net M5 strap over it"
+    }
+    set low [expr {max($low, $first - $reach)}]
+    set high [expr {min($high, $last + $reach)}]
+  }
+  set low [expr {$row_x0 + (($low - $row_x0) / $site_width) * $site_width}]
+  set high [expr {$row_x0 + (($high - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+  foreach {x0 x1} [list $row_x0 $low $high $row_x1] {
+    if {$x1 - $x0 < $site_width} continue
+    lappend row_ends [list $x0 $x1 [$box yMin] [$box yMax]]
+  }
+}
+# Row ends of one width above each other become one keep-out.
+set merged_ends {}
+foreach end [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $row_ends]]] {
+  lassign $end x0 x1 y0 y1
+  if {[llength $merged_ends]} {
+    lassign [lindex $merged_ends end] last_x0 last_x1 last_y0 last_y1
+    if {$last_x0 == $x0 && $last_x1 == $x1 && $last_y1 == $y0} {
+      lset merged_ends end 3 $y1
+      continue
+    }
+  }
+  lappend merged_ends $end
+}
+foreach end $merged_ends {
+  lassign $end x0 x1 y0 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  incr row_end_blocks
+  set row_end_area [expr {$row_end_area + ($x1 - $x0) * double($y1 - $y0) / $dbu / $dbu}]
+}
+puts [format "row ends beyond the grid: %d keep-outs, %.1f um2" $row_end_blocks $row_end_area]
+
 # Scan chains, stitched once the flops have their rough places
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source flow/furlong/scan_stitch.tcl
