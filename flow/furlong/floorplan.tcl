@@ -282,8 +282,12 @@ if {$x > $die_width - $strip} {
 
 # Coordinate and result SRAMs stacked in a mirrored pair, the correspondence
 # SRAM facing the column
+# The two SRAMs of a stack stand two rows apart. Their first pin lies 48 nm
+# above the SRAM's lower edge, and with the stacks abutting, the router's
+# wires to it came within the M4 spacing of the SRAM below (the sixth
+# layout's 2 violations at y = 288.2 um).
 set narrow [[$db findMaster fakeram_256x64] getWidth]
-set short [[$db findMaster fakeram_256x64] getHeight]
+set short [expr {[[$db findMaster fakeram_256x64] getHeight] + 2 * $row_height}]
 set coordinates {}
 set results {}
 foreach inst [masters_instances fakeram_256x64] {
