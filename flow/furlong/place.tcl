@@ -89,6 +89,39 @@ foreach net {VDD VSS} {
   }
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# The parts of [x0, x1] in the row at y that no fixed cell covers, as a flat
+# list of bounds
+proc free_pieces {x0 x1 y} {
+  global fixed_cells
+  set pieces [list $x0 $x1]
+  if {![dict exists $fixed_cells $y]} {
+    return $pieces
+  }
+  foreach cell [dict get $fixed_cells $y] {
+    lassign $cell cell_x0 cell_x1
+    set next {}
+    foreach {low high} $pieces {
+      if {$cell_x1 <= $low || $cell_x0 >= $high} {
+        lappend next $low $high
+        continue
+      }
+      if {$cell_x0 > $low} {
+        lappend next $low $cell_x0
+      }
+      if {$cell_x1 < $high} {
+        lappend next $cell_x1 $high
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
 set reach [expr {round($m5_pitch / 2 * $dbu)}]
 set row_end_blocks 0
 set row_end_area 0.0
@@ -117,7 +150,13 @@ foreach row [$block getRows] {
   }
   set low [expr {$row_x0 + (($low - $row_x0) / $site_width) * $site_width}]
   set high [expr {$row_x0 + (($high - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+  # The end caps and taps in the row stay outside the keep-outs.
+  set pieces {}
   foreach {x0 x1} [list $row_x0 $low $high $row_x1] {
+    if {$x1 - $x0 < $site_width} continue
+    set pieces [concat $pieces [free_pieces $x0 $x1 [$box yMin]]]
+  }
+  foreach {x0 x1} $pieces {
     if {$x1 - $x0 < $site_width} continue
     lappend row_ends [list $x0 $x1 [$box yMin] [$box yMax]]
   }
