@@ -17,14 +17,20 @@
 # merged SPEF is read for both corners (reading a second SPEF alone drops
 # every other net's parasitics).
 
+# Signal nets that the ECO's repair makes or changes get the same tree with
+# the platform's signal wire values (setRC.tcl: 32.3 ohm/um, 0.1733 fF/um).
 namespace eval clock_estimate {
   variable r_per_um 25.0      ;# ohm
   variable c_per_um 0.1716e-3 ;# pF
+  variable signal_r_per_um 32.3
+  variable signal_c_per_um 0.1733e-3
   variable detour 1.1
 }
 
+# SPEF escapes these characters as write_spef does. Names in the database may
+# carry escaped brackets already, so their backslashes go first.
 proc clock_estimate::spef_name {name} {
-  return [string map {[ \\[ ] \\] / \\/ . \\. : \\:} $name]
+  return [string map {[ \\[ ] \\] / \\/ . \\. : \\: $ \\$} [string map {\\ ""} $name]]
 }
 
 # Edges of a rectilinear spanning tree (Prim) from the driver: a list of
@@ -55,10 +61,18 @@ proc clock_estimate::tree {driver loads} {
   return $edges
 }
 
-# The D_NET section of one net, in the SPEF units NS, PF and OHM
-proc clock_estimate::section {net} {
-  variable r_per_um
-  variable c_per_um
+# The D_NET section of one net, in the SPEF units NS, PF and OHM; a signal
+# net takes the signal wire values.
+proc clock_estimate::section {net {signal 0}} {
+  if {$signal} {
+    variable signal_r_per_um
+    variable signal_c_per_um
+    set r_per_um $signal_r_per_um
+    set c_per_um $signal_c_per_um
+  } else {
+    variable r_per_um
+    variable c_per_um
+  }
   # driver_and_loads is clock_edits.tcl's, which the ECO sources first.
   lassign [driver_and_loads $net] driver loads
   if {$driver eq "" || ![llength $loads]} {
@@ -97,8 +111,9 @@ proc clock_estimate::section {net} {
 }
 
 # Writes the extracted SPEF with the given nets' sections replaced by the
-# estimate, and returns a line per net.
-proc clock_estimate::merge {nets extracted merged} {
+# estimate, and returns a line per clock net and a summary. The signal nets
+# take the signal wire values.
+proc clock_estimate::merge {nets extracted merged {signal_nets {}}} {
   set in [open $extracted]
   set header [gets $in]
   if {![string match {\*SPEF*} $header]} {
@@ -106,7 +121,7 @@ proc clock_estimate::merge {nets extracted merged} {
   }
   set units {}
   set names {}
-  foreach net $nets {
+  foreach net [concat $nets $signal_nets] {
     dict set names [spef_name [$net getName]] 1
   }
   set out [open $merged w]
@@ -143,7 +158,16 @@ proc clock_estimate::merge {nets extracted merged} {
     lappend lines [format "clock estimate: %s, %d pins, %.1f fF" [$net getName] \
       [llength [$net getITerms]] [expr {$total * 1e3}]]
   }
+  set signal_cap 0.0
+  foreach net $signal_nets {
+    lassign [section $net 1] text total
+    puts $out $text
+    set signal_cap [expr {$signal_cap + $total}]
+  }
   close $out
-  lappend lines "clock estimate: $dropped extracted sections replaced, [llength $nets] estimated"
+  if {[llength $signal_nets]} {
+    lappend lines [format "signal estimate: %d nets, %.1f fF" [llength $signal_nets] [expr {$signal_cap * 1e3}]]
+  }
+  lappend lines "clock estimate: $dropped extracted sections replaced, [expr {[llength $nets] + [llength $signal_nets]}] estimated"
   return $lines
 }

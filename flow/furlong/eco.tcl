@@ -50,6 +50,57 @@ set clock_changes [balance_tile_pins $tiles $insertion_slow $step eco]
 puts [format "tile pins: %d delay buffers added or removed, %.1f ps each" $clock_changes $step]
 report_tile_pins $tiles
 
+# Wire estimates (clock_estimate.tcl): every net on a clock buffer that this
+# stage added, every net to which a clock buffer was moved, and after the
+# repair below every signal net of a cell that the repair added. They replace
+# the nets' sections of the extracted SPEF, which is read again with the SDC.
+proc clock_buffer_inputs {} {
+  set inputs {}
+  foreach inst [$::block getInsts] {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+    dict set inputs [$inst getName] [[$input getNet] getName]
+  }
+  return $inputs
+}
+
+proc edited_clock_nets {before} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_split_eco* $name] || [string match clock_tile_delay_*_eco_* $name] ||
+        [string match clock_port_delay_eco_* $name]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend nets $net
+      }
+    }
+  }
+  dict for {name net_name} [clock_buffer_inputs] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $net_name} {
+      lappend nets [$::block findNet $net_name]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc read_estimate {clock_nets signal_nets} {
+  global build_dir func_sdc
+  if {![llength $clock_nets] && ![llength $signal_nets]} return
+  foreach line [clock_estimate::merge $clock_nets $build_dir/5_3_eco_before.spef $build_dir/5_3_eco_edited.spef \
+      $signal_nets] {
+    if {[string match "clock estimate: clock_*" $line] || ![string match "clock estimate: *, * pins, *" $line]} {
+      puts $line
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco_edited.spef
+  }
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Clock nets over the slew limit
 # On the third route, one level-3 net drove 27 buffers across the band's
 # east end with 258 ps of slew at SS, and the port registers below it came
@@ -57,32 +108,25 @@ report_tile_pins $tiles
 # extracted wires until the route below, so they get the estimate that
 # follows.
 # The limit is the SDC's on clock pins, in ps.
+set clock_inputs [clock_buffer_inputs]
 puts "clock edits: [mend_clock_slew 60 eco]"
 
-# Wire estimates for the edited clock nets (clock_estimate.tcl): every net
-# on a clock buffer that this stage added
-set edited {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clock_split_eco_* $name] && ![string match clock_tile_delay_*_eco_* $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    lappend edited $net
-  }
-}
-set edited [lsort -unique $edited]
-if {[llength $edited]} {
-  foreach line [clock_estimate::merge $edited $build_dir/5_3_eco_before.spef $build_dir/5_3_eco_edited.spef] {
-    puts $line
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_eco_edited.spef
-  }
-}
+read_estimate [edited_clock_nets $clock_inputs] {}
+# A split hangs on its driver's input net and lengthens it: on the sixth
+# layout the split buffer clock_split_eco_2 saw 143 ps at its input at SS.
+# A second round on the estimate mends such nets.
+puts "clock edits, second round: [mend_clock_slew 60 eco2]"
+read_estimate [edited_clock_nets $clock_inputs] {}
 
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+# Port registers
+# The sixth layout's ECO kept the global route stage's port balance, and
+# after its route 15 descriptor input registers came up to 75.9 ps after the
+# mean at SS. Here they are balanced again on the extracted tree, after the
+# splits above have their estimate (balance_port_registers in
+# clock_edits.tcl).
+puts "port registers, eco: [balance_port_registers eco]"
+set edited [edited_clock_nets $clock_inputs]
+read_estimate $edited {}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -94,7 +138,37 @@ report_worst_slack -min -digits 1
 # pixel pipe were within 10 ps, so the margin is now 20 ps. At that margin
 # the fifth layout had 4,164 endpoints to mend, and a limit of 5% stopped
 # the repair at 3,072 buffers (RSZ-0060).
-repair_design -slew_margin 10 -cap_margin 10
+# The route below changes the wires of nets that the repair leaves alone. On
+# the sixth layout the 13 slew misses left at SS after it had 101 to 281 ps
+# on this stage's extraction, 6 of them over 224 ps, so the slew margin is
+# 30%.
+repair_design -slew_margin 30 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
+
+# The repair's new nets had pin loads only, so every signal net of a new
+# cell now gets the wire estimate, and slew, setup and hold are repaired
+# again on it. In a trial on the sixth layout's route, the estimate showed
+# 42 slew misses within the margin, 29 hold misses (worst -13.6 ps) and one
+# setup miss (-83.0 ps, a descriptor input whose hold buffers each drove a
+# long stretch of its wire) that the first repair had not seen.
+set repaired {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || $net in $edited} continue
+    if {[llength [$net getBTerms]]} continue
+    lassign [driver_and_loads $net] driver loads
+    if {$driver eq "" || ![llength $loads]} continue
+    dict set repaired [$net getName] $net
+  }
+}
+read_estimate $edited [dict values $repaired]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators > $build_dir/reports/5_3_eco_estimate_drv.rpt
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
 stage_reports 5_3_eco_repair

@@ -36,7 +36,10 @@ set ::vt_margin 2.0
 
 # The cell of the next flavour, or "" where there is none or the cell may
 # not be swapped: sequential cells, clock tree cells and blocks keep theirs.
-proc vt_next {inst step} {
+# For a slew miss at a flop's output, a flop may take a faster flavour
+# (flops): on the sixth layout 2 of the 13 slew misses left at SS were on
+# flops' QN outputs. Latches, clock gates and ties still keep theirs.
+proc vt_next {inst step {flops 0}} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     return ""
@@ -44,11 +47,13 @@ proc vt_next {inst step} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
     return ""
   }
-  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE)} $master]} {
+  set flop [regexp {^(DFF|SDF)} $master]
+  if {[regexp {^(DHL|DLL|ICG|ASYNC|TIE)} $master] || ($flop && !$flops)} {
     return ""
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {$flop && [[$iterm getMTerm] getName] eq "CLK"} continue
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return ""
     }
@@ -181,7 +186,7 @@ proc vt_slew {} {
   foreach pair $drivers {
     lassign $pair inst pin
     while 1 {
-      set next [vt_next $inst 1]
+      set next [vt_next $inst 1 1]
       if {$next eq ""} break
       set before [[$inst getMaster] getName]
       set slew [get_property $pin slew_max]
