@@ -117,16 +117,12 @@ read_estimate [edited_clock_nets $clock_inputs] {}
 # A second round on the estimate mends such nets.
 puts "clock edits, second round: [mend_clock_slew 60 eco2]"
 read_estimate [edited_clock_nets $clock_inputs] {}
-
-# Port registers
-# The sixth layout's ECO kept the global route stage's port balance, and
-# after its route 15 descriptor input registers came up to 75.9 ps after the
-# mean at SS. Here they are balanced again on the extracted tree, after the
-# splits above have their estimate (balance_port_registers in
-# clock_edits.tcl).
-puts "port registers, eco: [balance_port_registers eco]"
 set edited [edited_clock_nets $clock_inputs]
-read_estimate $edited {}
+# The port registers keep the global route stage's balance. On the seventh
+# layout's route, balancing them again here (balance_port_registers) moved
+# 63 leaves up and delayed 50, and on the estimate took the worst slack from
+# -72.7 ps setup and -90.4 ps hold to -153.4 and -205.3 ps, which hold repair
+# could not mend within the setup margin (RSZ-0064).
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
