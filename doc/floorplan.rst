@@ -105,6 +105,10 @@ on its 84 um pin edge. Its read capture register is 256 scan flops of
 (0.073 um2), so a pair needs about 380 um2 of cells in the channel. At 50%
 that is 9 um, and we keep 14 um because both macros' 1,046 pin wires also fan
 out there on M4. The blank edges of neighbouring pairs are 2 um apart.
+The two SRAMs of a stack stand two rows (0.54 um) apart: an SRAM's first pin
+lies 48 nm above its lower edge, and with the stacks abutting, the sixth
+routed top had two spacing violations between the wires to that pin and the
+SRAM below.
 
 The pixel pipe has a column of its own at the centre of the band, 86 um wide
 and free of macros. The bus crosses the tile arrays on M7, and over a tile
@@ -148,7 +152,12 @@ scan_*              W     M4      within the band
 ==================  ====  ======  ==============================================
 
 Every pixel bit runs straight from its north pin through its three flops to
-its south pin. The other pins are placed by the pin placer within their edge
+its south pin. Outside the band a bit's track keeps from each M7 supply
+piece the spacing that the layer's table gives at the piece's width (72 nm
+beside the 0.544 um straps, 32 nm beside a minimum wire). The sixth routed
+top took the minimum everywhere, and ``pixel_in_data[227]`` then ran 64 nm
+from a VSS piece in the channel between the north tile rows; the router left
+its track over tile 5 and shorted it to the tile and to VSS. The other pins are placed by the pin placer within their edge
 once the cells have been placed. They stay off M6, where the first route
 put pins beside the band's M6 power straps and broke their spacing.
 
@@ -243,6 +252,20 @@ columns 3 and 4, and 99 of the router's 123 violations were shorts to the
 tiles beside them. Placement blockages now cover every such channel between
 its row end caps, and 1.7 um of each strip beside a tile's pin edge, where
 the router reaches the stream pins of the chain turn and entry.
+
+A row's cells reach the supplies through the M5 straps that cross it, a
+strap of each rail every 5.4 um, so that no cell in the open rows stands
+more than 2.7 um along a rail from a strap of each rail. Where a row ends
+beside an SRAM or a tile, its last strap of one rail can stand beyond its
+end with no via to the rails: the rows of the channel between the
+coordinate and match stacks ended at the edge of a VDD strap, 5.4 um from
+the last VDD strap over them, and their east ends had the sixth layout's
+worst VDD drop (1.5049% against 1.1% 2.7 um further west). Every part of a
+row more than 2.7 um beyond the last strap of either rail over it is a
+placement blockage, leaving its end caps and taps out; on the current
+floorplan that is 20 blockages and 2,829 um2, mostly 1 um strips at the
+die's east edge and beside the tiles, and 2.6 um at the east end of that
+channel.
 
 The flow then repairs slew, capacitance and setup and legalizes. Timing is reported at SS with the functional constraints, which
 carry the 5% derates and the real clock uncertainty.

@@ -512,12 +512,28 @@ new buffer of the same size placed among them and fed from the driver's own
 input, so that they keep their depth in the tree. The pins of a net whose
 arrivals are even but which spans more than 40 um are split at the median
 the same way, and the driver moves to the half that it keeps. Any other net
-over the limit gets the next larger buffer. After the edits the SDC is read
-again, so that the port budgets follow the new mean, and slew, setup and
-hold are repaired (hold with 20 ps of margin, since on the fourth layout
-paths left at +10 ps missed by up to 36.9 ps after the new route, and with
-up to 10% more buffers, which the fifth layout's 5,634 hold buffers
-needed). The unchanged cells are
+over the limit gets the next larger buffer. A split hangs on its driver's
+input net and lengthens it (the sixth layout's ECO left 143 ps of slew at
+one split buffer's input), so a second round of the same edits runs once
+the first round's nets have their wire estimate (below). The port
+registers keep the global route stage's balance: balancing them again here
+(``balance_port_registers``) moved 63 leaves up and delayed 50 on the
+seventh layout's route, and took the estimated worst slack from -72.7 ps
+setup and -90.4 ps hold to -153.4 and -205.3 ps, beyond what hold repair
+could mend within the setup margin. After the edits the SDC is read again, so that the port budgets follow the new mean,
+and slew, setup and hold are repaired: slew with 30% of margin, because the
+route below changes the wires of nets that the repair leaves alone (the
+sixth layout's 13 slew misses at SS had 101 to 281 ps on this stage's
+extraction), hold with 20 ps of margin, since on the fourth layout paths
+left at +10 ps missed by up to 36.9 ps after the new route, and with up to
+10% more buffers, which the fifth layout's 5,634 hold buffers needed. The
+repair's new nets count pin loads alone, so every signal net of a cell
+that the repair added then gets the wire estimate too, at the platform's
+signal values (32.3 ohm/um, 0.1733 fF/um), and slew, setup and hold are
+repaired again on it. In a trial on the sixth layout's route this showed
+42 slew misses within the margin, 29 hold misses (to -13.6 ps) and one
+setup miss (-83.0 ps) that the first repair had not seen. The unchanged
+cells are
 locked while the new, moved and resized ones are legalized, and the
 placement is saved (``5_3_eco_placed.odb``). Every signal wire is then
 removed and the whole top is routed again, globally and in detail with up
@@ -537,8 +553,7 @@ file is read for both corners, since reading a second SPEF alone drops every
 other net's parasitics. In a trial session on the fifth layout's routed
 database, one split net and its parent so estimated put their loads within
 5 ps of the extracted FF arrivals (up to 9 ps early at M5's own 19.3
-ohm/um). The repair's own new nets still count pin loads alone until the
-route.
+ohm/um).
 
 The repair can put hold buffers at tile pins inside the keep-outs of the
 channels between tile columns, where no row is free within 100 um at the
@@ -556,7 +571,10 @@ cell moves and no wire changes: faster on failing setup paths and on the
 drivers of pins over the slew limit, slower on failing hold paths. A swap
 stays where it raises its endpoint's slack (or lowers the pin's slew) and
 leaves the other check's worst slack no lower, or at zero or above.
-Sequential cells, clock tree cells and the dont-use cells keep theirs. The
+Clock tree cells, latches, clock gates and the dont-use cells keep theirs,
+and flops keep theirs except for a slew miss at their own output (the flops
+are on the dont-use list only so that repair adds none; on the sixth
+layout's ECO database this left 9 slew misses at SS in place of 13). The
 session extracts the ECO's database and writes its choice to
 ``5_4_vt_swaps.txt``, and ``eco_vt_apply.tcl`` makes the swaps on a fresh
 copy of that database, because extraction drops the router's patches from
