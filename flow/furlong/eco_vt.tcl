@@ -39,7 +39,10 @@ set ::vt_margin 2.0
 # For a slew miss at a flop's output, a flop may take a faster flavour
 # (flops): on the sixth layout 2 of the 13 slew misses left at SS were on
 # flops' QN outputs, and on its ECO database this stage then left 9 slew
-# misses in place of 13. Latches, clock gates and ties still keep theirs.
+# misses in place of 13. A launching flop may also take a slower flavour
+# for a hold miss: the seventh layout's one hold miss left (-7.5 ps at FF)
+# ran from a flop's QN straight to the next flop's scan input. Latches,
+# clock gates and ties still keep theirs.
 proc vt_next {inst step {flops 0}} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -140,7 +143,7 @@ proc vt_mend {kind} {
     foreach inst [path_insts $path_end] {
       if {$slack >= $::vt_margin} break
       while {$slack < $::vt_margin} {
-        set next [vt_next $inst $step]
+        set next [vt_next $inst $step [expr {$kind eq "min"}]]
         if {$next eq ""} break
         set before [[$inst getMaster] getName]
         set other_before [worst $other]
