@@ -19,6 +19,12 @@ foreach cell $fill_cells {
     lappend fillers [regsub {_L$} $cell _$tag]
   }
 }
+# Fill goes into the placement keep-outs too. The row ends that placement
+# keeps free (place.tcl) were left empty on the seventh layout, and 301
+# n-well pieces there reached no tap (sign-off's lvs, wells).
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fillers
 global_connect
 check_placement
