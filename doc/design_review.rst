@@ -123,7 +123,11 @@ First review
        stage with 181 overflow and its ECO's global route with 172; 7 of
        the ECO's 15 router violations are metal spacing to the tiles'
        west edges in the west strip beside tiles 4 and 12
-       (``runs/furlong_route6.rst``).
+       (``runs/furlong_route6.rst``). The seventh layout, rebuilt from the
+       floorplan, ends its global route stage with no overflow and its
+       ECO's global route with 132; all 10 of the ECO's router violations
+       lie where the west strip's nets reach the west-edge pins of tiles
+       11, 12 and 4 (``runs/furlong_route7.rst``).
    * - B3
      - SRAM input hold at FF would take about 1,500 hold buffers.
      - minor
@@ -145,7 +149,13 @@ First review
        finish lands the coordinate, match and correspondence SRAM clock pins
        at 572.1 to 572.8 ps at SS, about 75 ps ahead of the register mean of
        647.0 ps, and the descriptor SRAMs' at 624.9 to 698.5 ps
-       (finish report, ``runs/furlong_route6.rst``).
+       (finish report, ``runs/furlong_route6.rst``). On the seventh layout
+       hold is met at every corner, the coordinate, match and
+       correspondence SRAM clock pins land at 562.5 to 573.8 ps at SS,
+       83 to 94 ps ahead of the register mean of 656.8 ps, and the
+       descriptor SRAMs' at 671.7 to 740.8 ps, up to 84 ps after it,
+       against the finding's 50 ps ahead (finish report,
+       ``runs/furlong_route7.rst``).
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -175,7 +185,11 @@ First review
        (``runs/furlong_route4.rst``).
        On the sixth layout all 32 hops pass at SS and FF in both modes, the
        worst by +6.6 ps at FF (tile 9 to 10), and the whole top meets setup
-       and hold in flat timing (``runs/furlong_route6.rst``).
+       and hold in flat timing (``runs/furlong_route6.rst``). On the
+       seventh layout the result hop from tile 2 to tile 1 misses hold at
+       FF by 1.6 ps in both modes, where tile 1's clock pin lands 25.3 ps
+       after tile 2's at FF; the other 31 hops pass, and setup is met
+       everywhere (``runs/furlong_route7.rst``).
 
 Second review
 -------------

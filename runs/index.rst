@@ -29,6 +29,7 @@ top, first ECO            1754830    GDS, views    -39.4     -141.3    -39.4    
 top, fourth layout        5eef8ef    GDS, views    -54.7     -85.9     -54.7     -36.9     337    73 router    5,806
 top, fifth layout *       f9abe94    GDS, views    -19.9     -23.2     -19.9     -37.0     152    25 router    5,985
 top, sixth layout         0c677fc    GDS, views    0         0         +4.3      +2.5      172    15 router    6,093
+top, seventh layout       5d554f7    GDS, views    0         0         +8.9      +0.3      132    10 router    6,345
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
@@ -74,6 +75,10 @@ Records:
   scan stitch, the ECO's wire estimate for its clock edits and the Vt ECO,
   its sign-off runs before and after the Vt ECO and own checks, and the
   picture ``furlong_route6.png``.
+* ``furlong_route7.rst``: the top rebuilt from the floorplan with the
+  pixel tracks' spacing by strap width, the SRAM stacks two rows apart, the
+  row-end keep-outs and the ECO's estimate of the repair's nets, its
+  sign-off runs and own checks, and the picture ``furlong_route7.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

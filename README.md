@@ -9,7 +9,7 @@ top's own loader, correspondence builder, sampler and control. The pixel bus
 from the ISP to the encoder passes through the block in exactly three
 register stages.
 
-![Routed top level](runs/furlong_route6.png)
+![Routed top level](runs/furlong_route7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -23,26 +23,25 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The tile is signed off: its whole
 `signoff run` gives SIGNOFF PASS on the routed tile, again on the RTL of
 commit b16edd7 (`runs/furlong_tile_signoff.rst`). The top goes through
-every stage to GDS and views. Its sixth layout, rebuilt from placement with
-the fixed scan stitch, the ECO's wire estimate for its clock edits and a
-final Vt ECO, meets setup and hold at every corner in both modes, clock pin
-slew and DRC, and its netlist passes equivalence, the RTL and gate-level
-runs and power. It still misses port skew (15 registers), slew at SS (13
-pins), routing (15 router violations), LVS (one short, VSS to a pixel bit),
-and IR drop on VDD by 0.005 points (`runs/furlong_route6.rst`).
+every stage to GDS and views. Its seventh layout, rebuilt from the
+floorplan, meets setup and hold at every corner in both modes, passes LVS,
+DRC on the windows that the deck samples and IR drop, and its netlist
+passes equivalence, the RTL and gate-level runs and power. It still misses
+routing (10 router violations in the west strip), port skew (27 registers
+at SS) and clock pin slew at TT (4 pins on one leaf net), and slew at SS
+(6 pins) and TT (1 pin) (`runs/furlong_route7.rst`).
 The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
 The tile's figures come from its passing sign-off run on the RTL of commit
 b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
-come from its sixth layout, built from placement to the detailed route with
-the flow of commit 8304e28 and from the ECO on with that of commit 0c677fc
-(the ECO of d957a3a and the Vt ECO of 0c677fc), from three sign-off runs on
-it, split by check, and from the project's own checks. Commit 854fa21 only
-moves code that the ECO and the Vt ECO repeated into shared procedures; the
-Vt ECO chose the same swaps with it. Later commits change records only. The global route stage has not repeated
-exactly between runs of the same inputs, so a clean `make signoff` may not
-reproduce these figures exactly.
+come from its seventh layout, built from the floorplan to the detailed
+route with the flow of commit 12ef28b, the ECO of da6e26b, the Vt ECO of
+9b9d63f and the finish of 5d554f7, from three sign-off runs on it, split
+by check, and from the project's own checks. Later commits change records
+only. The global route stage has not repeated exactly between runs of the
+same inputs, so a clean `make signoff` may not reproduce these figures
+exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
 
 | target | specification | measured | run |
@@ -50,26 +49,26 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, b16edd7 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, b16edd7 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, b16edd7 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +4.3 ps in func mode, +603.2 ps in shift mode, routed and extracted; met at TT and FF too | top sign-off, sixth layout 0c677fc |
-| hold, top at FF | >= 0 | +2.5 ps in both modes; +14.6 ps at TT, +25.7 ps at SS | top sign-off, sixth layout 0c677fc |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +8.9 ps in func mode, +646.4 ps in shift mode, routed and extracted; met at TT and FF too | top sign-off, seventh layout 5d554f7 |
+| hold, top at FF | >= 0 | +0.3 ps in both modes; +5.6 ps at TT, +17.3 ps at SS | top sign-off, seventh layout 5d554f7 |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, b16edd7 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, b16edd7 |
-| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, sixth layout 0c677fc |
+| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, seventh layout 5d554f7 |
 | mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | CI, dc797c5 |
 | mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, b16edd7 |
 | coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, b16edd7 |
 | tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, b16edd7 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
 | utilization, tile | 58% | 57.5% routed | tile sign-off, b16edd7 |
-| utilization, top band | 52% | 47.8% | layout targets, sixth layout 0c677fc, within the check's 5 points but below the target |
-| SLVT share | <= 28% | 2.5% top, 3.7% tile | layout targets, sixth layout 0c677fc |
+| utilization, top band | 52% | 48.3% | layout targets, seventh layout 5d554f7, within the check's 5 points but below the target |
+| SLVT share | <= 28% | 4.0% top, 3.7% tile | layout targets, seventh layout 5d554f7 |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 50 ps | 647.0 ps mean insertion at SS; clock pin slew met at every corner (sign-off), but 28 clock tree pins over 60 ps at SS (own check, worst 143.0 ps at a buffer that the ECO split off); port skew 75.9 ps at SS on 15 registers, missed | top sign-off and layout targets, sixth layout 0c677fc |
+| clock, top | slew <= 60 ps, port registers within 50 ps | 656.8 ps mean insertion at SS; clock pin slew 82.0 ps at TT on 4 registers of one leaf net (sign-off), and 53 clock tree pins over 60 ps at SS (own check, worst 320.4 ps at a buffer that the ECO split off); port skew 66.5 ps at SS on 27 registers, missed | top sign-off and layout targets, seventh layout 5d554f7 |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 7589a27 |
-| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | sixth layout 0c677fc |
+| pixel bus | exactly three stages | three stages in every bench run and on the final netlist (454 beats) | seventh layout 5d554f7 |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | 15 router violations, 1 LVS short (VSS to `pixel_in_data[227]`), DRC no marker on the 580 windows that the deck samples, missed | top sign-off, sixth layout 0c677fc |
-| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.5049% VDD (missed by 0.005 points), 1.17% VSS | tile sign-off 5d817a6, top sign-off sixth layout 0c677fc |
+| DRC, LVS, top | clean | DRC no marker on the 580 windows that the deck samples, LVS clean; 10 router violations in the west strip, missed | top sign-off, seventh layout 5d554f7 |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.365% VDD, 1.037% VSS | tile sign-off 5d817a6, top sign-off seventh layout 5d554f7 |
 
 RTL freeze is declared at commit 7733c49. The measured cell areas are
 7,177.6 um2 for the tile, 6,308 um2 for the top's own cells and 15,385 um2
@@ -89,39 +88,37 @@ model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
 frozen; the self-checking bench; constraints of both levels in both modes;
 every flow stage of both levels from synthesis to GDS and views; the tile's
 sign-off; the floorplan check and the placement checks of CI, each seen to
-fail on a bad input. CI runs coverage at both levels. On the top's sixth
+fail on a bad input. CI runs coverage at both levels. On the top's seventh
 layout these sign-off checks pass: lock, design, size, structure,
 crossings, placement, macros, grid, parasitics, corners, slack, sdc,
-constrained, exceptions, levels, equiv, rtl, gatesim and power, and DRC on
-the windows that it samples. Scan shift through all 68 chains, the pixel
-bus and the four-state reset check pass on the top's final netlist.
-In flat timing across both levels (each level's final netlist and SPEF)
-setup and hold are met in func and shift mode at SS and FF, and every one
-of the 32 chain hops passes (design review B4).
+constrained, exceptions, levels, equiv, rtl, gatesim, power, ir and lvs,
+and DRC on the windows that it samples. Scan shift through all 68 chains,
+the pixel bus and the four-state reset check pass on the top's final
+netlist. In flat timing across both levels (each level's final netlist and
+SPEF) setup is met in func and shift mode at SS and FF, and hold at SS.
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- The ECO's detailed route ends with 15 router violations. Seven are metal
-  spacing against the tiles' west edges in the west strip beside tiles 4
-  and 12, two are at SRAM pins, and six are where `pixel_in_data[227]`
-  leaves its M7 track over tile 5 and shorts to the tile and to VSS, which
-  is LVS's one short. That bit's drop to its repeater lies beside a VSS M7
-  piece in the channel between tile rows, 64 nm from its track, which the
-  pixel pin placement does not avoid (`runs/furlong_route6.rst`).
-- 15 port registers are up to 75.9 ps from the mean at SS against 50 ps
-  (the worst a descriptor input register), 5 at FF.
-- 13 pins miss the 320 ps slew limit at SS (worst 414.1 ps); none at TT
-  or FF. The project's own clock check finds 28 clock tree pins over 60 ps
-  at SS (worst 143.0 ps at the input of a buffer that the ECO split off)
-  and a register skew of 218.7 ps, where sign-off's clock pin slew passes.
-- The top's static IR drop on VDD is 1.5049% against its 1.5% share, at
-  the end of a row in the logic channel between the coordinate and match
-  SRAM stacks; every other 20 um square drops 1.43% or less.
-- The ECO puts 26 hold buffers of the result hops from tile 14 to 13 and
-  from tile 6 to 5 up to 118.7 um away, because the channel between those
-  tile columns takes no cells and no row is free near the die's edge; the
-  hops meet timing, but run about 115 um out and back.
-- The top's band utilization is 47.1% against 52%, because the tiles
+- The ECO's detailed route ends with 10 router violations, all where the
+  west strip's nets reach the west-edge pins of tiles 11, 12 and 4: five
+  shorts of one stream bit into tile 11 and five spacing and end-of-line
+  errors at the tile edge. Sign-off's own short check and LVS find no
+  short there (`runs/furlong_route7.rst`).
+- 27 port registers are up to 66.5 ps from the mean at SS against 50 ps
+  (the worst a descriptor input register), 78 at TT and 169 at FF; and 4
+  clock pins on one leaf net see 82.0 ps of slew at TT against 60 ps. The
+  ECO chooses its clock edits on the route before it, and its own route
+  changes the clock wires again. The project's own clock check finds 53
+  clock tree pins over 60 ps at SS, the worst 320.4 ps at the input of a
+  buffer that the ECO split off a level-1 net, and a register skew of
+  206.9 ps.
+- 6 pins miss the 320 ps slew limit at SS (worst 381.2 ps) and 1 at TT, on
+  the stream source's data inputs.
+- Hold at FF is met by 0.3 ps only in sign-off, on a pixel bit into its
+  stage 1 flop. Flat timing across both levels misses hold at FF by 1.6 ps
+  on the result hop from tile 2 to tile 1, whose clock pins the tree lands
+  25 ps apart at FF; the other 31 hops pass (design review B4).
+- The top's band utilization is 48.3% against 52%, because the tiles
   set the outline.
 - The tile is 47,208 cells against an estimate of 28,000, mostly in the
   hypothesis engine (about 30,000 against 16,500). One query lane would come
