@@ -351,6 +351,8 @@ target                       result                          script
 ``make grt-top``             ``5_1_grt.odb``                 ``grt.tcl``, ``clock_edits.tcl``
 ``make route-top``           ``5_2_route.odb``               ``route.tcl``
 ``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``, ``extraction.tcl``
+``make mend-top``            ``5_3_mend.odb``                ``mend.tcl``, ``mend_extract.tcl``, ``mend_route.tcl``,
+                                                             ``mend_wires.tcl``, ``held_routing.py``
 ``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
@@ -497,8 +499,8 @@ Detailed route and ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``route.tcl`` runs the detailed router for at most 20 passes. The finish
-starts from the Vt ECO's database (``5_4_vt.odb``), from the ECO's
-(``5_3_eco.odb``) with ``make final-top TOP_VT=0``, or from the route's
+starts from the Vt ECO's database (``5_4_vt.odb``), from the mend's
+(``5_3_mend.odb``) with ``make final-top TOP_VT=0``, or from the route's
 with ``TOP_ECO=0``.
 
 ``eco.tcl`` extracts the routed top and reads the parasitics at both
@@ -563,6 +565,45 @@ keep-out are listed and the legalizer runs again with a vertical reach of
 13 and from tile 6 to 5 went so into the channel between tile rows, up to
 118.7 um away (``runs/furlong_route6.rst``).
 
+The ECO routes the whole top again, and that route changes every wire,
+the clock nets' too. On the seventh layout it left 10 router violations in
+the west strip, 4 clock pins on a leaf net that it had not edited over the
+slew limit at TT, and the port registers behind 29 delay buffers of the
+global route stage 40 to 66 ps late (``runs/furlong_route7.rst``). The mend
+(``mend.tcl``) makes the last edits on the extracted routed database and
+routes only the nets that they touch, with every other wire held:
+
+* round 1: the nets of the ECO's router violations are routed again; a
+  clock net with a load over 55 ps at SS gets the next buffer size, and a
+  split buffer of the ECO that still misses at its input, over 40 um from
+  its driver, moves halfway to it;
+* round 2: the nets of round 1's violations are routed again; a leaf whose
+  port registers are more than 25 ps late at SS or FF loses its port delay
+  buffer, and one whose port registers are as early gets one, where that
+  brings the worse corner nearer the mean;
+* both rounds then repair slew (10% margin), setup and hold (5 ps margin)
+  on the extracted parasitics, the edited clock nets estimated as in the
+  ECO, and legalize only the cells that they added, moved or resized;
+* round 3 routes the nets of round 2's violations again.
+
+The detailed router of this build routes every net that has a guide, so
+the routing runs in a scratch session. ``mend.tcl`` writes the database as
+DEF with the touched nets unrouted. ``held_routing.py hold`` turns every
+other routed net into a special net with the same shapes (a rectangle for
+each wire segment and patch, and the vias), and ``mend_route.tcl`` reads that
+DEF with the LEFs and runs the global and detailed routers, which route the
+regular nets only and take the special wiring as fixed. ``held_routing.py
+wires`` writes the new routes as ``dbWireEncoder`` calls, which
+``mend_wires.tcl`` sources into the database. A held net whose wires on M1
+to M3 cross a cell that the round placed is routed again too, because the
+router cannot reach that cell's pins past it. Rounds 1 and 2 extract their
+database in a session of their own (``mend_extract.tcl``), since extraction
+drops the router's patches from the database in memory.
+
+On the seventh layout's ECO database, the four nets of the ECO's ten
+violations routed so in 50 seconds without a violation, and sign-off's
+routing check passed on that database.
+
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on
 the repair's parasitics. ``eco_vt.tcl`` then swaps cells between the R, L
@@ -575,7 +616,7 @@ Clock tree cells, latches, clock gates and the dont-use cells keep theirs,
 and flops keep theirs except for a slew miss at their own output (the flops
 are on the dont-use list only so that repair adds none; on the sixth
 layout's ECO database this left 9 slew misses at SS in place of 13). The
-session extracts the ECO's database and writes its choice to
+session extracts the mended database and writes its choice to
 ``5_4_vt_swaps.txt``, and ``eco_vt_apply.tcl`` makes the swaps on a fresh
 copy of that database, because extraction drops the router's patches from
 the database in memory. The finish starts from ``5_4_vt.odb`` unless

@@ -13,7 +13,7 @@ TILE_GDS := $(TILE)/6_final.gds
 # The tile's latest clock report gives its insertion delay.
 TILE_CLOCK_REPORT = $(lastword $(sort $(wildcard $(TILE)/reports/*_clock.rpt)))
 
-.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top vt-top final-top gds-top views-top \
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top mend-top vt-top final-top gds-top views-top \
   check-floorplan early-top signoff-top top clean-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -23,6 +23,7 @@ cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_3_eco.odb
+mend-top: $(TOP)/5_3_mend.odb
 vt-top: $(TOP)/5_4_vt.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
@@ -101,10 +102,47 @@ $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	  flow/furlong/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 	@test -f $@
 
-# Vt swaps on the ECO's routed database for its last setup, hold and slew
+# Mend: two rounds of edits on the extracted routed top, each routing only
+# the nets that its edits touched, with every other wire held
+# (held_routing.py), and a third that routes the nets of round 2's router
+# violations again. Rounds 1 and 2 extract first in a session of their own.
+MEND_FILES := flow/furlong/mend.tcl flow/furlong/mend_extract.tcl flow/furlong/mend_route.tcl \
+  flow/furlong/mend_wires.tcl flow/furlong/held_routing.py flow/furlong/clock_edits.tcl flow/furlong/clock_estimate.tcl
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+define mend_extract
+MEND_ROUND=$(1) MEND_INPUT=$(2) $(RUN_TOP) flow/furlong/mend_extract.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_$(1)_extract.log
+@test -f $(TOP)/5_3_mend_$(1)_before.spef
+endef
+
+define mend_round
+MEND_ROUND=$(1) MEND_INPUT=$(2) $(RUN_TOP) flow/furlong/mend.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_$(1).log
+@test -f $(TOP)/5_3_mend_$(1)_placed.odb
+python3 flow/furlong/held_routing.py hold $(TOP)/5_3_mend_$(1)_placed.def $(TOP)/5_3_mend_$(1)_nets.txt $(TECH_LEF) \
+  $(TOP)/5_3_mend_$(1)_held.def
+MEND_ROUND=$(1) $(RUN_TOP) flow/furlong/mend_route.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_$(1)_route.log
+python3 flow/furlong/held_routing.py wires $(TOP)/5_3_mend_$(1)_routed.def $(TOP)/5_3_mend_$(1)_nets.txt $(TECH_LEF) \
+  $(TOP)/5_3_mend_$(1)_wires.tcl
+MEND_ROUND=$(1) $(RUN_TOP) flow/furlong/mend_wires.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_$(1)_wires.log
+@test -f $(TOP)/5_3_mend_$(1).odb
+endef
+
+$(TOP)/stamps/mend: $(TOP)/5_3_eco.odb $(MEND_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend
+	@rm -f $(TOP)/5_3_mend_* $(TOP)/reports/5_3_mend_*
+	$(call mend_extract,1,$(TOP)/5_3_eco.odb)
+	$(call mend_round,1,$(TOP)/5_3_eco.odb)
+	$(call mend_extract,2,$(TOP)/5_3_mend_1.odb)
+	$(call mend_round,2,$(TOP)/5_3_mend_1.odb)
+	$(call mend_round,3,$(TOP)/5_3_mend_2.odb)
+	cp $(TOP)/5_3_mend_3.odb $@
+
+# Vt swaps on the mended database for its last setup, hold and slew
 # misses: no cell moves and no wire changes. The first session chooses the
 # swaps on its own extraction, the second makes them on a fresh copy.
-$(TOP)/stamps/vt: $(TOP)/5_3_eco.odb flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl flow/furlong/extraction.tcl \
+$(TOP)/stamps/vt: $(TOP)/5_3_mend.odb flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl flow/furlong/extraction.tcl \
     $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
@@ -119,7 +157,7 @@ $(TOP)/5_4_vt.odb: $(TOP)/stamps/vt
 # unless TOP_ECO=0 as well.
 TOP_ECO ?= 1
 TOP_VT ?= 1
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT)),$(TOP)/5_4_vt.odb,$(TOP)/5_3_eco.odb),$(TOP)/5_2_route.odb)
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT)),$(TOP)/5_4_vt.odb,$(TOP)/5_3_mend.odb),$(TOP)/5_2_route.odb)
 
 $(TOP)/stamps/final: $(TOP_ROUTED) flow/furlong/final.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp,$(TOP_ROUTED))

@@ -2,19 +2,20 @@
 # mended by swapping cells between the Vt flavours of one cell (R, L and SL
 # share footprint and pins), so that no cell moves and no wire changes.
 #
-# This session extracts the ECO's routed database and chooses the swaps,
-# which it writes as a list. Extraction drops the router's patches from the
-# database in memory, so eco_vt_apply.tcl makes the swaps on a fresh copy.
+# This session extracts the mended database (mend.tcl) and chooses the
+# swaps, which it writes as a list. Extraction drops the router's patches
+# from the database in memory, so eco_vt_apply.tcl makes the swaps on a
+# fresh copy.
 #
-# The full ECO before it routes the whole top again, and its repair's
-# margins came back from that route as a few misses: on the sixth layout
-# setup -5.9 ps on 1 endpoint, hold -4.6 ps at FF on 1 and 20 slew misses at
-# SS (sign-off). A second full ECO would route everything again.
+# The full ECO routes the whole top again, and its repair's margins came
+# back from that route as a few misses: on the sixth layout setup -5.9 ps on
+# 1 endpoint, hold -4.6 ps at FF on 1 and 20 slew misses at SS (sign-off).
+# The mend's repair counts pin loads only on the nets that it routes.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_3_mend.odb
 source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
 source flow/furlong/extraction.tcl
