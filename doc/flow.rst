@@ -499,9 +499,10 @@ Detailed route and ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``route.tcl`` runs the detailed router for at most 20 passes. The finish
-starts from the Vt ECO's database (``5_4_vt.odb``), from the mend's
-(``5_3_mend.odb``) with ``make final-top TOP_VT=0``, or from the route's
-with ``TOP_ECO=0``.
+starts from the Vt ECO's database (``5_4_vt.odb``), from the ECO's
+(``5_3_eco.odb``) with ``make final-top TOP_VT=0``, or from the route's
+with ``TOP_ECO=0``. The mend below runs between the ECO and the Vt ECO
+only with ``TOP_MEND=1``.
 
 ``eco.tcl`` extracts the routed top and reads the parasitics at both
 corners before the SDC, because the port delays count from the registers'
@@ -602,7 +603,15 @@ drops the router's patches from the database in memory.
 
 On the seventh layout's ECO database, the four nets of the ECO's ten
 violations routed so in 50 seconds without a violation, and sign-off's
-routing check passed on that database.
+routing check passed on that database. The whole mend of that database
+took 52 minutes on 8 threads: rounds 1 and 2 routed 554 and 789 nets and
+left 8 and 3 violations after 30 passes, and round 3 routed the 5 nets of
+the last 3 without one (``runs/furlong_mend.rst``). Sign-off then found
+224 corner-to-corner spacing violations on M2 to M4 between routed and
+held nets, which the scratch router had not reported: it does not check
+that rule against special wiring. The mend is therefore left out unless
+``TOP_MEND=1``, until the held nets keep their own wires in the scratch
+session.
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on
@@ -616,7 +625,7 @@ Clock tree cells, latches, clock gates and the dont-use cells keep theirs,
 and flops keep theirs except for a slew miss at their own output (the flops
 are on the dont-use list only so that repair adds none; on the sixth
 layout's ECO database this left 9 slew misses at SS in place of 13). The
-session extracts the mended database and writes its choice to
+session extracts the ECO's database and writes its choice to
 ``5_4_vt_swaps.txt``, and ``eco_vt_apply.tcl`` makes the swaps on a fresh
 copy of that database, because extraction drops the router's patches from
 the database in memory. The finish starts from ``5_4_vt.odb`` unless

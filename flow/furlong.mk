@@ -139,25 +139,31 @@ $(TOP)/5_3_mend.odb: $(TOP)/stamps/mend
 	$(call mend_round,3,$(TOP)/5_3_mend_2.odb)
 	cp $(TOP)/5_3_mend_3.odb $@
 
-# Vt swaps on the mended database for its last setup, hold and slew
-# misses: no cell moves and no wire changes. The first session chooses the
-# swaps on its own extraction, the second makes them on a fresh copy.
-$(TOP)/stamps/vt: $(TOP)/5_3_mend.odb flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl flow/furlong/extraction.tcl \
+# The mend runs only with TOP_MEND=1. Its scratch router does not check
+# corner spacing against the held wires, and on the seventh layout it left
+# 224 such violations (runs/furlong_mend.rst).
+TOP_MEND ?= 0
+TOP_ECO_DB := $(if $(filter 1,$(TOP_MEND)),$(TOP)/5_3_mend.odb,$(TOP)/5_3_eco.odb)
+
+# Vt swaps on the ECO's (or the mend's) database for its last setup, hold and
+# slew misses: no cell moves and no wire changes. The first session chooses
+# the swaps on its own extraction, the second makes them on a fresh copy.
+$(TOP)/stamps/vt: $(TOP_ECO_DB) flow/furlong/eco_vt.tcl flow/furlong/eco_vt_apply.tcl flow/furlong/extraction.tcl \
     $(TOP_TIMING) $(TOP_STAGE) FORCE
-	$(call stamp)
+	$(call stamp,$(TOP_ECO_DB))
 
 $(TOP)/5_4_vt.odb: $(TOP)/stamps/vt
 	@rm -f $(TOP)/5_4_vt_swaps.txt
-	$(RUN_TOP) flow/furlong/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
+	VT_INPUT=$(TOP_ECO_DB) $(RUN_TOP) flow/furlong/eco_vt.tcl 2>&1 | tee $(TOP)/logs/5_4_vt.log
 	@test -f $(TOP)/5_4_vt_swaps.txt
-	$(RUN_TOP) flow/furlong/eco_vt_apply.tcl 2>&1 | tee $(TOP)/logs/5_4_vt_apply.log
+	VT_INPUT=$(TOP_ECO_DB) $(RUN_TOP) flow/furlong/eco_vt_apply.tcl 2>&1 | tee $(TOP)/logs/5_4_vt_apply.log
 	@test -f $@
 
 # The finish starts from the Vt swaps unless TOP_VT=0, and from the ECO
 # unless TOP_ECO=0 as well.
 TOP_ECO ?= 1
 TOP_VT ?= 1
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT)),$(TOP)/5_4_vt.odb,$(TOP)/5_3_mend.odb),$(TOP)/5_2_route.odb)
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT)),$(TOP)/5_4_vt.odb,$(TOP_ECO_DB)),$(TOP)/5_2_route.odb)
 
 $(TOP)/stamps/final: $(TOP_ROUTED) flow/furlong/final.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp,$(TOP_ROUTED))

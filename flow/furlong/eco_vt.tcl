@@ -2,8 +2,8 @@
 # mended by swapping cells between the Vt flavours of one cell (R, L and SL
 # share footprint and pins), so that no cell moves and no wire changes.
 #
-# This session extracts the mended database (mend.tcl) and chooses the
-# swaps, which it writes as a list. Extraction drops the router's patches
+# This session extracts the ECO's database, or the mend's (mend.tcl), and
+# chooses the swaps, which it writes as a list. Extraction drops the router's patches
 # from the database in memory, so eco_vt_apply.tcl makes the swaps on a
 # fresh copy.
 #
@@ -15,7 +15,7 @@
 source flow/furlong/settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/5_3_mend.odb
+read_db $::env(VT_INPUT)
 source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
 source flow/furlong/extraction.tcl

@@ -1,10 +1,10 @@
 # furlong Vt ECO, second session: the swaps that eco_vt.tcl chose, made on a
-# fresh copy of the mended database, which keeps its wires and the
+# fresh copy of the routed database, which keeps its wires and the
 # router's patches
 
 source flow/furlong/settings.tcl
 
-read_db $build_dir/5_3_mend.odb
+read_db $::env(VT_INPUT)
 set block [ord::get_db_block]
 
 set file [open $build_dir/5_4_vt_swaps.txt]
