@@ -151,17 +151,19 @@ def net_entries(text):
     return section, entries
 
 
-def read_names(path):
-    with open(path) as stream:
-        return {line.strip() for line in stream if line.strip()}
-
-
-def hold(def_path, names_path, lef_path, out_path):
+def read_inputs(def_path, names_path, lef_path):
+    """The DEF's text, the layer widths and vias, and the listed net names."""
     widths, vias = tech_lef(lef_path)
     with open(def_path) as stream:
         text = stream.read()
     def_vias(text, vias)
-    names = read_names(names_path)
+    with open(names_path) as stream:
+        names = {line.strip() for line in stream if line.strip()}
+    return text, widths, vias, names
+
+
+def hold(def_path, names_path, lef_path, out_path):
+    text, widths, vias, names = read_inputs(def_path, names_path, lef_path)
     cells = []
     with open(names_path + '.cells') as stream:
         for line in stream:
@@ -217,11 +219,7 @@ def hold(def_path, names_path, lef_path, out_path):
 
 
 def wires(def_path, names_path, lef_path, out_path):
-    widths, vias = tech_lef(lef_path)
-    with open(def_path) as stream:
-        text = stream.read()
-    def_vias(text, vias)
-    names = read_names(names_path)
+    text, widths, vias, names = read_inputs(def_path, names_path, lef_path)
     _, entries = net_entries(text)
     found = 0
     lines = ['set tech [ord::get_db_tech]', 'set block [ord::get_db_block]']
