@@ -189,7 +189,13 @@ First review
        seventh layout the result hop from tile 2 to tile 1 misses hold at
        FF by 1.6 ps in both modes, where tile 1's clock pin lands 25.3 ps
        after tile 2's at FF; the other 31 hops pass, and setup is met
-       everywhere (``runs/furlong_route7.rst``).
+       everywhere (``runs/furlong_route7.rst``). After the mend trial on
+       that layout all 32 hops pass, the worst by +3.4 ps at FF (tile 9 to
+       10). On the database after the mend's first round, the top's own
+       timing, through the tiles' views, read at least +16.1 ps of hold at
+       FF on every tile input driven straight from another tile, the least
+       on that same hop, so there the views hold about 13 ps more than flat
+       timing (``runs/furlong_mend.rst``).
 
 Second review
 -------------

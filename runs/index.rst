@@ -30,6 +30,8 @@ top, fourth layout        5eef8ef    GDS, views    -54.7     -85.9     -54.7    
 top, fifth layout *       f9abe94    GDS, views    -19.9     -23.2     -19.9     -37.0     152    25 router    5,985
 top, sixth layout         0c677fc    GDS, views    0         0         +4.3      +2.5      172    15 router    6,093
 top, seventh layout       5d554f7    GDS, views    0         0         +8.9      +0.3      132    10 router    6,345
+top, seventh, one run     5d554f7    whole signoff 0         0         +8.9      +0.3      132    10 router    6,345
+top, mend trial           f5b0711    whole signoff 0         0         +0.4      +7.8      -      224 router   6,356
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
@@ -79,6 +81,10 @@ Records:
   pixel tracks' spacing by strap width, the SRAM stacks two rows apart, the
   row-end keep-outs and the ECO's estimate of the repair's nets, its
   sign-off runs and own checks, and the picture ``furlong_route7.png``.
+* ``furlong_mend.rst``: the whole sign-off of the seventh layout in one
+  run, and the mend trial on its ECO database (only the edited nets routed
+  again, every other wire held), which passed the clock checks and left
+  224 corner spacing violations, with the picture ``furlong_mend.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

@@ -29,7 +29,13 @@ DRC on the windows that the deck samples and IR drop, and its netlist
 passes equivalence, the RTL and gate-level runs and power. It still misses
 routing (10 router violations in the west strip), port skew (27 registers
 at SS) and clock pin slew at TT (4 pins on one leaf net), and slew at SS
-(6 pins) and TT (1 pin) (`runs/furlong_route7.rst`).
+(6 pins) and TT (1 pin) (`runs/furlong_route7.rst`). One whole
+`signoff run` of the top on that layout gives SIGNOFF OPEN with 26 checks
+passed, coverage and mutants among them, and routing, clocks, electrical
+and the record open (`runs/furlong_mend.rst`). A mend stage that routes
+only the nets of its own last edits (`make ... TOP_MEND=1`) brought the
+port skew and clock slew within the limits and the flat hold to +3.4 ps,
+but left 224 corner spacing violations, so the flow leaves it out for now.
 The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
@@ -38,8 +44,11 @@ b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
 come from its seventh layout, built from the floorplan to the detailed
 route with the flow of commit 12ef28b, the ECO of da6e26b, the Vt ECO of
 9b9d63f and the finish of 5d554f7, from three sign-off runs on it, split
-by check, and from the project's own checks. Later commits change records
-only. The global route stage has not repeated exactly between runs of the
+by check, from one whole sign-off run on it, and from the project's own
+checks. Commit 1554a38 rebuilt that finish from the same ECO database
+with the Vt ECO reading its input by name, and the Vt ECO made the same
+18 swaps (+7.3 ps setup, +0.3 ps hold). The mend trial's figures come
+from commit f5b0711. Later commits change records only. The global route stage has not repeated exactly between runs of the
 same inputs, so a clean `make signoff` may not reproduce these figures
 exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
@@ -92,7 +101,8 @@ fail on a bad input. CI runs coverage at both levels. On the top's seventh
 layout these sign-off checks pass: lock, design, size, structure,
 crossings, placement, macros, grid, parasitics, corners, slack, sdc,
 constrained, exceptions, levels, equiv, rtl, gatesim, power, ir and lvs,
-and DRC on the windows that it samples. Scan shift through all 68 chains,
+and DRC on the windows that it samples, and in its one whole sign-off run
+also bench, coverage and mutants. Scan shift through all 68 chains,
 the pixel bus and the four-state reset check pass on the top's final
 netlist. In flat timing across both levels (each level's final netlist and
 SPEF) setup is met in func and shift mode at SS and FF, and hold at SS.
@@ -113,7 +123,14 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   buffer that the ECO split off a level-1 net, and a register skew of
   206.9 ps.
 - 6 pins miss the 320 ps slew limit at SS (worst 381.2 ps) and 1 at TT, on
-  the stream source's data inputs.
+  the stream source's data inputs. They are long nets that the router took
+  round the descriptor SRAMs; repair on extracted parasitics buffers them
+  without a gain, because the extracted wire stays on the old net.
+- The mend (`TOP_MEND=1`) routes the nets of its own edits in a scratch
+  session with every other net held as special wiring. That router does
+  not appear to check corner spacing against the held wires: on the
+  seventh layout it left 224 corner spacing violations that sign-off's
+  routing check and DRC found (`runs/furlong_mend.rst`).
 - Hold at FF is met by 0.3 ps only in sign-off, on a pixel bit into its
   stage 1 flop. Flat timing across both levels misses hold at FF by 1.6 ps
   on the result hop from tile 2 to tile 1, whose clock pins the tree lands
