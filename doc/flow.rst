@@ -608,8 +608,8 @@ took 52 minutes on 8 threads: rounds 1 and 2 routed 554 and 789 nets and
 left 8 and 3 violations after 30 passes, and round 3 routed the 5 nets of
 the last 3 without one (``runs/furlong_mend.rst``). Sign-off then found
 224 corner-to-corner spacing violations on M2 to M4 between routed and
-held nets, which the scratch router had not reported: it does not check
-that rule against special wiring. The mend is therefore left out unless
+held nets, which the scratch router had not reported, so it appears not to
+check that rule against special wiring. The mend is therefore left out unless
 ``TOP_MEND=1``, until the held nets keep their own wires in the scratch
 session.
 
