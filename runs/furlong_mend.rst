@@ -169,3 +169,18 @@ repeater placed by the mend itself, is the next step.
 The upper clock tree still has 44 pins over 60 ps at SS, the worst 124.4 ps
 at ``clock_split_eco_2/A``, and a register skew of 157.3 ps (206.9 ps
 before).
+
+A second way of holding the other nets was tried on the seventh layout's
+ECO database with its four violation nets unrouted (``build/s11_try``):
+every net stayed a regular net with its wires, the global router ran, and
+every guide except those of the four nets was destroyed before the
+detailed route. The router then routed only the four nets (track
+assignment took 24 wires), with the held wires as ordinary routes in its
+checks. Its first pass over the whole die took about 25 minutes and found
+185 violations; it ended after 44.6 minutes with 23, all metal spacing on
+clock nets with a non-default rule (``cfg_clk``, ``core_clk`` and upper
+tree nets), mostly to the supply nets, and it had routed 8 of those held
+clock nets again. Sign-off holds such nets to the LEF's spacing, not the
+rule's. This is the next candidate for the mend's scratch session, with
+the clock rules left out there and any held net that the router changes
+copied back as well.
