@@ -48,8 +48,11 @@ by check, from one whole sign-off run on it, and from the project's own
 checks. Commit 1554a38 rebuilt that finish from the same ECO database
 with the Vt ECO reading its input by name, and the Vt ECO made the same
 18 swaps (+7.3 ps setup, +0.3 ps hold). The mend trial's figures come
-from commit f5b0711. Later commits change records only. The global route stage has not repeated exactly between runs of the
-same inputs, so a clean `make signoff` may not reproduce these figures
+from commit f5b0711; commit db2d915 reorganized the mend's DEF helper,
+whose output on that run's files stays byte for byte the same, and later
+commits change records only. The global route stage has not repeated
+exactly between runs of the same inputs, so a clean `make signoff` may not
+reproduce these figures
 exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
 
