@@ -352,7 +352,9 @@ target                       result                          script
 ``make route-top``           ``5_2_route.odb``               ``route.tcl``
 ``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``, ``extraction.tcl``
 ``make mend-top``            ``5_3_mend.odb``                ``mend.tcl``, ``mend_extract.tcl``, ``mend_route.tcl``,
-                                                             ``mend_wires.tcl``, ``held_routing.py``
+                                                             ``mend_wires.tcl``, ``held_routing.py``,
+                                                             ``mend_check.tcl``, ``mend_near_route.tcl``,
+                                                             ``held_near.py``
 ``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
@@ -609,9 +611,29 @@ left 8 and 3 violations after 30 passes, and round 3 routed the 5 nets of
 the last 3 without one (``runs/furlong_mend.rst``). Sign-off then found
 224 corner-to-corner spacing violations on M2 to M4 between routed and
 held nets, which the scratch router had not reported, so it appears not to
-check that rule against special wiring. The mend is therefore left out unless
-``TOP_MEND=1``, until the held nets keep their own wires in the scratch
-session.
+check that rule against special wiring.
+
+Round 4 (``mend_check.tcl``, its own stamp after round 3) therefore runs the
+router's checker (``drt::check_drc``) on the whole mended database, 4
+minutes on 6 threads. Of each marker between two nets it takes the net that
+an earlier round routed, or both where neither was. Markers on one net
+alone are left out: on the mended layout of ``runs/furlong_mend.rst`` the
+checker gave 745 of them (1,041 markers in all), and sign-off's routing
+check, which leaves out the bare checker's markers at its tiles' edges,
+listed none. On the same extracted parasitics, a data net whose loads see more
+than 290 ps at SS or FF (the limit is 320) gets a buffer halfway between
+its driver and those loads, and a pixel repeater net, which is dont_touch,
+gets its driving buffer two sizes larger. The nets are then routed in two
+scratch sessions (``mend_near_route.tcl``). The first holds every other
+net as special wiring, as in rounds 1 to 3, and writes the global route's
+guides. ``held_near.py`` then writes a second DEF in which every held net
+whose wiring comes within 0.3 um of a listed net's guide, on the guide's
+layer or one next to it, stays an ordinary routed net without its
+non-default rule; clock nets and the rest stay special wiring. The second
+session puts the first one's guides back and takes away every other net's,
+so that the detailed router routes the listed nets
+alone and checks every rule against the near ones. Near nets whose routing
+the router changed are copied back with the listed ones.
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on

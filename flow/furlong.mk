@@ -130,14 +130,45 @@ endef
 $(TOP)/stamps/mend: $(TOP)/5_3_eco.odb $(MEND_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
-$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend
+$(TOP)/5_3_mend_3.odb: $(TOP)/stamps/mend
 	@rm -f $(TOP)/5_3_mend_* $(TOP)/reports/5_3_mend_*
 	$(call mend_extract,1,$(TOP)/5_3_eco.odb)
 	$(call mend_round,1,$(TOP)/5_3_eco.odb)
 	$(call mend_extract,2,$(TOP)/5_3_mend_1.odb)
 	$(call mend_round,2,$(TOP)/5_3_mend_1.odb)
 	$(call mend_round,3,$(TOP)/5_3_mend_2.odb)
-	cp $(TOP)/5_3_mend_3.odb $@
+
+# Round 4 checks the mended database with the router's own checker, splits
+# the data nets over the slew limit at their middle, and routes the nets of
+# both in a scratch session where the held nets near their global route
+# stay ordinary routed nets without guides (held_near.py), so that the
+# router keeps every spacing rule to them, corner spacing too.
+MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_near_route.tcl flow/furlong/held_near.py \
+  flow/furlong/held_routing.py flow/furlong/mend_extract.tcl flow/furlong/mend_wires.tcl
+
+$(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_check
+	@rm -f $(TOP)/5_3_mend_4* $(TOP)/reports/5_3_mend_4_*
+	$(call mend_extract,4,$(TOP)/5_3_mend_3.odb)
+	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
+	  tee $(TOP)/logs/5_3_mend_4.log
+	@test -f $(TOP)/5_3_mend_4_placed.odb
+	python3 flow/furlong/held_routing.py hold $(TOP)/5_3_mend_4_placed.def $(TOP)/5_3_mend_4_nets.txt $(TECH_LEF) \
+	  $(TOP)/5_3_mend_4_special.def
+	MEND_PASS=guides $(RUN_TOP) flow/furlong/mend_near_route.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_guides.log
+	@test -f $(TOP)/5_3_mend_4.guides
+	python3 flow/furlong/held_near.py hold $(TOP)/5_3_mend_4_placed.def $(TOP)/5_3_mend_4_nets.txt \
+	  $(TOP)/5_3_mend_4.guides $(TECH_LEF) $(TOP)/5_3_mend_4_held.def
+	MEND_PASS=route $(RUN_TOP) flow/furlong/mend_near_route.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
+	python3 flow/furlong/held_near.py changed $(TOP)/5_3_mend_4_held.def $(TOP)/5_3_mend_4_routed.def \
+	  $(TOP)/5_3_mend_4_nets.txt $(TECH_LEF) $(TOP)/5_3_mend_4_copied.txt
+	python3 flow/furlong/held_routing.py wires $(TOP)/5_3_mend_4_routed.def $(TOP)/5_3_mend_4_copied.txt $(TECH_LEF) \
+	  $(TOP)/5_3_mend_4_wires.tcl
+	MEND_ROUND=4 $(RUN_TOP) flow/furlong/mend_wires.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_wires.log
+	@test -f $(TOP)/5_3_mend_4.odb
+	cp $(TOP)/5_3_mend_4.odb $@
 
 # The mend runs only with TOP_MEND=1. Its scratch router does not check
 # corner spacing against the held wires, and on the seventh layout it left
