@@ -623,17 +623,20 @@ check, which leaves out the bare checker's markers at its tiles' edges,
 listed none. On the same extracted parasitics, a data net whose loads see more
 than 290 ps at SS or FF (the limit is 320) gets a buffer halfway between
 its driver and those loads, and a pixel repeater net, which is dont_touch,
-gets its driving buffer two sizes larger. The nets are then routed in two
-scratch sessions (``mend_near_route.tcl``). The first holds every other
-net as special wiring, as in rounds 1 to 3, and writes the global route's
-guides. ``held_near.py`` then writes a second DEF in which every held net
-whose wiring comes within 0.3 um of a listed net's guide, on the guide's
-layer or one next to it, stays an ordinary routed net without its
-non-default rule; clock nets and the rest stay special wiring. The second
-session puts the first one's guides back and takes away every other net's,
-so that the detailed router routes the listed nets
-alone and checks every rule against the near ones. Near nets whose routing
-the router changed are copied back with the listed ones.
+gets its driving buffer two sizes larger. ``mend_route_all.tcl`` then
+routes the nets in the database itself: every net gets a global route, every
+net but the listed ones loses its guides again, and the detailed router
+routes only the nets that have guides while it keeps the others' wires and
+checks every rule against them. The clock nets' non-default rules are off
+while it runs and are put back after.
+
+A first version held the nets near the listed ones' guides as ordinary
+routed nets in a scratch DEF and the rest as special wiring. On the mended
+database its first detailed-route pass took 21 minutes and ended with
+13,534 violations, 4,864 of them end-of-line keep-out and 5,105 shorts,
+against 1,904 after the same pass of round 1 (554 nets, all held nets
+special). The mixed holding is the likely cause; the markers were not
+examined further, and the run was stopped there.
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on

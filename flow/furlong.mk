@@ -140,11 +140,9 @@ $(TOP)/5_3_mend_3.odb: $(TOP)/stamps/mend
 
 # Round 4 checks the mended database with the router's own checker, splits
 # the data nets over the slew limit at their middle, and routes the nets of
-# both in a scratch session where the held nets near their global route
-# stay ordinary routed nets without guides (held_near.py), so that the
-# router keeps every spacing rule to them, corner spacing too.
-MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_near_route.tcl flow/furlong/held_near.py \
-  flow/furlong/held_routing.py flow/furlong/mend_extract.tcl flow/furlong/mend_wires.tcl
+# both in the database itself, with every other net's wires kept and
+# checked (mend_route_all.tcl).
+MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl flow/furlong/mend_extract.tcl
 
 $(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
@@ -155,18 +153,7 @@ $(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_check
 	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
 	  tee $(TOP)/logs/5_3_mend_4.log
 	@test -f $(TOP)/5_3_mend_4_placed.odb
-	python3 flow/furlong/held_routing.py hold $(TOP)/5_3_mend_4_placed.def $(TOP)/5_3_mend_4_nets.txt $(TECH_LEF) \
-	  $(TOP)/5_3_mend_4_special.def
-	MEND_PASS=guides $(RUN_TOP) flow/furlong/mend_near_route.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_guides.log
-	@test -f $(TOP)/5_3_mend_4.guides
-	python3 flow/furlong/held_near.py hold $(TOP)/5_3_mend_4_placed.def $(TOP)/5_3_mend_4_nets.txt \
-	  $(TOP)/5_3_mend_4.guides $(TECH_LEF) $(TOP)/5_3_mend_4_held.def
-	MEND_PASS=route $(RUN_TOP) flow/furlong/mend_near_route.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
-	python3 flow/furlong/held_near.py changed $(TOP)/5_3_mend_4_held.def $(TOP)/5_3_mend_4_routed.def \
-	  $(TOP)/5_3_mend_4_nets.txt $(TECH_LEF) $(TOP)/5_3_mend_4_copied.txt
-	python3 flow/furlong/held_routing.py wires $(TOP)/5_3_mend_4_routed.def $(TOP)/5_3_mend_4_copied.txt $(TECH_LEF) \
-	  $(TOP)/5_3_mend_4_wires.tcl
-	MEND_ROUND=4 $(RUN_TOP) flow/furlong/mend_wires.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_wires.log
+	$(RUN_TOP) flow/furlong/mend_route_all.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
 	@test -f $(TOP)/5_3_mend_4.odb
 	cp $(TOP)/5_3_mend_4.odb $@
 

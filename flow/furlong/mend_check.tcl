@@ -250,5 +250,4 @@ foreach net [$block getNets] {
 }
 close $names
 puts "mend: [dict size $changed] cells added, resized or moved, $count nets to route"
-write_def ${output}_placed.def
 write_db ${output}_placed.odb
