@@ -141,7 +141,8 @@ $(TOP)/5_3_mend_3.odb: $(TOP)/stamps/mend
 # Round 4 checks the mended database with the router's own checker, splits
 # the data nets over the slew limit at their middle, and routes the nets of
 # both in the database itself, with every other net's wires kept and
-# checked (mend_route_all.tcl).
+# checked (mend_route_all.tcl), on ROUTE_THREADS like the other detailed
+# routes of the whole top.
 MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl flow/furlong/mend_extract.tcl
 
 $(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
@@ -153,7 +154,8 @@ $(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_check
 	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
 	  tee $(TOP)/logs/5_3_mend_4.log
 	@test -f $(TOP)/5_3_mend_4_placed.odb
-	$(RUN_TOP) flow/furlong/mend_route_all.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
+	$(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  flow/furlong/mend_route_all.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
 	@test -f $(TOP)/5_3_mend_4.odb
 	cp $(TOP)/5_3_mend_4.odb $@
 
