@@ -353,8 +353,7 @@ target                       result                          script
 ``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``, ``extraction.tcl``
 ``make mend-top``            ``5_3_mend.odb``                ``mend.tcl``, ``mend_extract.tcl``, ``mend_route.tcl``,
                                                              ``mend_wires.tcl``, ``held_routing.py``,
-                                                             ``mend_check.tcl``, ``mend_near_route.tcl``,
-                                                             ``held_near.py``
+                                                             ``mend_check.tcl``, ``mend_route_all.tcl``
 ``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
@@ -627,8 +626,9 @@ gets its driving buffer two sizes larger. ``mend_route_all.tcl`` then
 routes the nets in the database itself: every net gets a global route, every
 net but the listed ones loses its guides again, and the detailed router
 routes only the nets that have guides while it keeps the others' wires and
-checks every rule against them. The clock nets' non-default rules are off
-while it runs and are put back after.
+checks every rule against them, on ``ROUTE_THREADS``. The clock nets'
+non-default rules are off while it runs and are put back after. The global
+router routes only the nets without wires, so that step takes seconds.
 
 A first version held the nets near the listed ones' guides as ordinary
 routed nets in a scratch DEF and the rest as special wiring. On the mended
