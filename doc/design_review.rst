@@ -195,7 +195,9 @@ First review
        timing, through the tiles' views, read at least +16.1 ps of hold at
        FF on every tile input driven straight from another tile, the least
        on that same hop, so there the views hold about 13 ps more than flat
-       timing (``runs/furlong_mend.rst``).
+       timing (``runs/furlong_mend.rst``). With the mend's fourth round all
+       32 hops pass at SS and FF in both modes, the worst by +2.8 ps at FF
+       on the same hop (``runs/furlong_mend4.rst``).
 
 Second review
 -------------

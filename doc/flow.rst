@@ -503,7 +503,7 @@ Detailed route and ECO
 starts from the Vt ECO's database (``5_4_vt.odb``), from the ECO's
 (``5_3_eco.odb``) with ``make final-top TOP_VT=0``, or from the route's
 with ``TOP_ECO=0``. The mend below runs between the ECO and the Vt ECO
-only with ``TOP_MEND=1``.
+unless ``TOP_MEND=0``.
 
 ``eco.tcl`` extracts the routed top and reads the parasitics at both
 corners before the SDC, because the port delays count from the registers'

@@ -159,10 +159,10 @@ $(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_check
 	@test -f $(TOP)/5_3_mend_4.odb
 	cp $(TOP)/5_3_mend_4.odb $@
 
-# The mend runs only with TOP_MEND=1. Its scratch router does not check
-# corner spacing against the held wires, and on the seventh layout it left
-# 224 such violations (runs/furlong_mend.rst).
-TOP_MEND ?= 0
+# The mend runs unless TOP_MEND=0, which gives the finish the ECO's
+# database as before. Its round 4 cleared the 224 corner spacing violations
+# that rounds 1 to 3 left (runs/furlong_mend.rst, runs/furlong_mend4.rst).
+TOP_MEND ?= 1
 TOP_ECO_DB := $(if $(filter 1,$(TOP_MEND)),$(TOP)/5_3_mend.odb,$(TOP)/5_3_eco.odb)
 
 # Vt swaps on the ECO's (or the mend's) database for its last setup, hold and

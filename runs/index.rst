@@ -32,6 +32,7 @@ top, sixth layout         0c677fc    GDS, views    0         0         +4.3     
 top, seventh layout       5d554f7    GDS, views    0         0         +8.9      +0.3      132    10 router    6,345
 top, seventh, one run     5d554f7    whole signoff 0         0         +8.9      +0.3      132    10 router    6,345
 top, mend trial           f5b0711    whole signoff 0         0         +0.4      +7.8      -      224 router   6,356
+top, mend with round 4    43e9f68    whole signoff 0         0         +2.6      +8.1      -      0            6,359
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
@@ -85,6 +86,11 @@ Records:
   run, and the mend trial on its ECO database (only the edited nets routed
   again, every other wire held), which passed the clock checks and left
   224 corner spacing violations, with the picture ``furlong_mend.png``.
+* ``furlong_mend4.rst``: the mend with its fourth round (the router's own
+  check on the mended top, slew splits, the nets routed in the database
+  itself): no router violation, DRC, clocks and flat timing pass, 5 slew
+  misses at SS on pixel repeater inputs, with the picture
+  ``furlong_mend4.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.
