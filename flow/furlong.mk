@@ -148,7 +148,7 @@ MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl 
 $(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
-$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_check
+$(TOP)/5_3_mend_4.odb: $(TOP)/stamps/mend_check
 	@rm -f $(TOP)/5_3_mend_4* $(TOP)/reports/5_3_mend_4_*
 	$(call mend_extract,4,$(TOP)/5_3_mend_3.odb)
 	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
@@ -156,8 +156,24 @@ $(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_check
 	@test -f $(TOP)/5_3_mend_4_placed.odb
 	$(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/furlong/mend_route_all.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
-	@test -f $(TOP)/5_3_mend_4.odb
-	cp $(TOP)/5_3_mend_4.odb $@
+	@test -f $@
+
+# Round 5 routes the data nets that are over 300 ps of slew on round 4's
+# extraction again, alone, in corridors on M6 and M7 over their pins
+# (mend_slew.tcl): round 4's new routes of some pixel repeater nets left the
+# M7 tracks over the tiles for M4 and M5 in a channel.
+MEND_SLEW_FILES := flow/furlong/mend_slew.tcl flow/furlong/mend_extract.tcl
+
+$(TOP)/stamps/mend_slew: $(TOP)/5_3_mend_4.odb $(MEND_SLEW_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_slew
+	@rm -f $(TOP)/5_3_mend_5* $(TOP)/reports/5_3_mend_5_*
+	$(call mend_extract,5,$(TOP)/5_3_mend_4.odb)
+	MEND_INPUT=$(TOP)/5_3_mend_4.odb $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash \
+	  -exit -threads $(ROUTE_THREADS) flow/furlong/mend_slew.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_5.log
+	@test -f $(TOP)/5_3_mend_5.odb
+	cp $(TOP)/5_3_mend_5.odb $@
 
 # The mend runs unless TOP_MEND=0, which gives the finish the ECO's
 # database as before. Its round 4 cleared the 224 corner spacing violations
