@@ -45,13 +45,19 @@ foreach line [split $report \n] {
     }
     continue
   }
-  set db_name [string map {[ \\[ ] \\]} $pin]
-  set sta_pin [expr {[string first / $pin] < 0 ? "" : [get_pins -quiet $db_name]}]
-  if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} {
+  # The report leaves the escapes out of instance names: the tiles'
+  # g_tile\[8\].u_tile is printed g_tile[8].u_tile.
+  set iterm NULL
+  set cut [string last / $pin]
+  if {$cut > 0} {
+    set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]]
+    set iterm [$block findITerm $inst_name/[string range $pin [expr {$cut + 1}] end]]
+  }
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
     puts "mend: slew $slew ps at $pin, not a load pin, left"
     continue
   }
-  set db_net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+  set db_net [$iterm getNet]
   if {[$db_net getSigType] eq "CLOCK"} {
     puts "mend: slew $slew ps at $pin on a clock net, left"
     continue
@@ -95,10 +101,10 @@ dict for {name slew} $over {
   foreach bterm [$net getBTerms] {
     lappend boxes [$bterm getBBox]
   }
-  set xl [expr {min({*}[lmap box $boxes {$box xMin}])}]
-  set yl [expr {min({*}[lmap box $boxes {$box yMin}])}]
-  set xh [expr {max({*}[lmap box $boxes {$box xMax}])}]
-  set yh [expr {max({*}[lmap box $boxes {$box yMax}])}]
+  set xl [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set yl [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set xh [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set yh [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
   foreach layer [lrange $layers 5 6] {
     add_guide $net $layer [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]
   }
