@@ -353,7 +353,8 @@ target                       result                          script
 ``make eco-top``             ``5_3_eco.odb``                 ``eco.tcl``, ``clock_estimate.tcl``, ``extraction.tcl``
 ``make mend-top``            ``5_3_mend.odb``                ``mend.tcl``, ``mend_extract.tcl``, ``mend_route.tcl``,
                                                              ``mend_wires.tcl``, ``held_routing.py``,
-                                                             ``mend_check.tcl``, ``mend_route_all.tcl``
+                                                             ``mend_check.tcl``, ``mend_route_all.tcl``,
+                                                             ``mend_slew.tcl``
 ``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
@@ -637,6 +638,25 @@ database its first detailed-route pass took 21 minutes and ended with
 against 1,904 after the same pass of round 1 (554 nets, all held nets
 special). The mixed holding is the likely cause; the markers were not
 examined further, and the run was stopped there.
+
+Round 5 (``mend_slew.tcl``, its own stamp after round 4) reads a fresh
+extraction of round 4's database and takes every data net whose loads see
+more than 300 ps at SS or FF. Round 4 had routed some pixel repeater nets
+again because its check paired them with a neighbour at a repeater's pin,
+and their new routes left the bus's M7 tracks over the tiles for M4 and M5
+in a channel between tiles: 209 um of wire for a 129 um span, 388 ps at SS
+against 320. A larger driver does not mend such a net: on the same wire a
+BUFx16f still gives 340 ps. The global router sees the M7 tracks over the
+tiles as full and sends even a single such net through the channel, so
+round 5 writes each net's guides itself: a corridor on M6 and M7 over the
+bounding box of its pins, 10 um wider on every side, and every layer from
+M1 to M7 over each pin. The nets lose their wires, every other net loses
+its guides, and the detailed router routes the listed nets alone with every
+other wire kept and checked, with the clock nets' non-default rules off as
+in round 4. On the seventh layout it routed 11 nets in 35 minutes on 14
+threads, and the pixel repeater nets came back onto M7
+(``runs/furlong_mend5.rst``). Two nets of the stream entry at the east
+strip, where M7 is taken too, went to M5 and M3.
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on

@@ -33,6 +33,7 @@ top, seventh layout       5d554f7    GDS, views    0         0         +8.9     
 top, seventh, one run     5d554f7    whole signoff 0         0         +8.9      +0.3      132    10 router    6,345
 top, mend trial           f5b0711    whole signoff 0         0         +0.4      +7.8      -      224 router   6,356
 top, mend with round 4    43e9f68    whole signoff 0         0         +2.6      +8.1      -      0            6,359
+top, mend with round 5    0f1e7fd    signoff PASS  0         0         +2.6      +8.1      -      0            6,359
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
@@ -91,6 +92,11 @@ Records:
   itself): no router violation, DRC, clocks and flat timing pass, 5 slew
   misses at SS on pixel repeater inputs, with the picture
   ``furlong_mend4.png``.
+* ``furlong_mend5.rst``: the mend with its fifth round (the data nets over
+  300 ps of slew routed again alone in M6 and M7 corridors): the whole
+  sign-off of the top passes (SIGNOFF PASS, recorded in ``signoff.csv``);
+  the project's own clock check of the top misses, with the picture
+  ``furlong_mend5.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

@@ -1,4 +1,21 @@
 name,figure,value
+furlong,bench_cycles,49060
+furlong,bench_match_cycles,4155
+furlong,bench_round_cycles,2384
+furlong,cell_area_um2,6358.88
+furlong,core_area_um2,282287
+furlong,die_area_um2,282552
+furlong,excepted_endpoints,596
+furlong,exceptions,22
+furlong,hold_slack_ns,0.008132
+furlong,max_delays_ns,1
+furlong,multicycles,22
+furlong,period_ns,1
+furlong,power_mw,341.993
+furlong,setup_slack_ns,0.002642
+furlong,synth_cells,25826
+furlong,timed_endpoints,50928
+furlong,wire_length_um,1.1518e+06
 furlong_tile,bench_cycles,49060
 furlong_tile,bench_match_cycles,4155
 furlong_tile,bench_round_cycles,2384

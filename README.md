@@ -9,7 +9,7 @@ top's own loader, correspondence builder, sampler and control. The pixel bus
 from the ISP to the encoder passes through the block in exactly three
 register stages.
 
-![Routed top level](runs/furlong_mend4.png)
+![Routed top level](runs/furlong_mend5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -20,19 +20,14 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is **not signed off**. The tile is signed off: its whole
-`signoff run` gives SIGNOFF PASS on the routed tile, again on the RTL of
-commit b16edd7 (`runs/furlong_tile_signoff.rst`). The top goes through
-every stage to GDS and views. Its seventh layout, with the mend stage that
-makes the last edits on the routed top (four rounds, now part of the
-default flow), meets setup and hold at every corner in both modes, passes
-the router's check with no violation, DRC, LVS, IR drop, port skew and
-clock slew, and its netlist passes equivalence, the RTL and gate-level
-runs, power, coverage and mutants. One whole `signoff run` on it leaves
-only electrical open, 5 slew misses at SS on pixel repeater inputs (worst
-388.2 ps against 320), and the record row; its verdict read FAIL only
-because the routing and clocks rows of `signoff/pending` were stale, and
-they are removed (`runs/furlong_mend4.rst`). The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
+Both levels are signed off by `signoff`. The tile's whole `signoff run`
+gives SIGNOFF PASS on the routed tile, again on the RTL of commit b16edd7
+(`runs/furlong_tile_signoff.rst`). The top's whole `signoff run` gives
+SIGNOFF PASS on its seventh layout with the mend stage that makes the last
+edits on the routed top (five rounds, part of the default flow), and its
+figures are recorded in `runs/signoff.csv` (`runs/furlong_mend5.rst`).
+The project's own clock check of the top still misses (below), so the
+issue's targets are not all met. The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
 tile's assertions.
 
 The tile's figures come from its passing sign-off run on the RTL of commit
@@ -40,13 +35,13 @@ b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
 come from its seventh layout, built from the floorplan to the detailed
 route with the flow of commit 12ef28b and the ECO of da6e26b, then mended:
 rounds 1 to 3 with the flow files of commit 73435aa (their database byte
-for byte that of the earlier run at f5b0711), round 4, the Vt ECO, the
-finish, the GDS and the views at commit 43e9f68, from one whole sign-off
-run on that result and the project's own checks (`runs/furlong_mend4.rst`).
-Later commits change documents only, and the default `TOP_MEND=1`, under
-which `make gds-top views-top` found every stamp unchanged. The global
-route stage has not repeated exactly between runs of the same inputs, so a
-clean `make signoff` may not reproduce these figures exactly.
+for byte that of the earlier run at f5b0711), round 4 at commit 43e9f68
+(`runs/furlong_mend4.rst`), and round 5, the Vt ECO, the finish, the GDS
+and the views at commit 0f1e7fd, from the passing sign-off run on that
+result and the project's own checks (`runs/furlong_mend5.rst`). Later
+commits change documents and records only. The global route stage has not
+repeated exactly between runs of the same inputs, so a clean `make signoff`
+may not reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
 
 | target | specification | measured | run |
@@ -54,26 +49,26 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, b16edd7 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, b16edd7 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, b16edd7 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +2.6 ps in func mode, +646.3 ps in shift mode, routed and extracted; met at TT and FF too | top sign-off, mended seventh layout 43e9f68 |
-| hold, top at FF | >= 0 | +8.1 ps in both modes; +13.0 ps at TT, +16.6 ps at SS | top sign-off, mended seventh layout 43e9f68 |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +2.6 ps in func mode, +646.3 ps in shift mode, routed and extracted; met at TT and FF too | top sign-off, mend round 5, 0f1e7fd |
+| hold, top at FF | >= 0 | +8.1 ps in both modes; +13.0 ps at TT, +16.6 ps at SS | top sign-off, mend round 5, 0f1e7fd |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, b16edd7 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, b16edd7 |
-| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, mended seventh layout 43e9f68 |
+| results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, mend round 5, 0f1e7fd |
 | mutants caught, top | 85% of 30, 70% of 20 | 86.7%, 80% | CI, dc797c5 |
 | mutants caught, tile | 85% of 30, 70% of 20 | 86.7%, 80% | tile sign-off, b16edd7 |
 | coverage, tile | 90% lines and branches | 99.7%, 99.6% | tile sign-off, b16edd7 |
 | tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, b16edd7 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
 | utilization, tile | 58% | 57.5% routed | tile sign-off, b16edd7 |
-| utilization, top band | 52% | 48.3% | layout targets, mended seventh layout 43e9f68, within the check's 5 points but below the target |
-| SLVT share | <= 28% | 4.1% top, 3.7% tile | layout targets, mended seventh layout 43e9f68 |
+| utilization, top band | 52% | 48.3% | layout targets, mend round 5, 0f1e7fd, within the check's 5 points but below the target |
+| SLVT share | <= 28% | 4.1% top, 3.7% tile | layout targets, mend round 5, 0f1e7fd |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 50 ps | clock pin slew 49.1 ps at TT, port skew 32.3 / 41.2 / 46.5 ps at SS / TT / FF, 0 of 1,363 port registers over (sign-off); own check: 44 clock tree pins over 60 ps at SS (worst 125.0 ps), register skew 157.7 ps against the 50 ps goal, 1 port register beyond 30 ps at SS and 13 at FF, missed | top sign-off and layout targets, mended seventh layout 43e9f68 |
+| clock, top | slew <= 60 ps, port registers within 50 ps | clock pin slew 49.1 ps at TT, port skew 32.3 / 41.2 / 46.5 ps at SS / TT / FF, 0 of 1,363 port registers over (sign-off); own check: 44 clock tree pins over 60 ps at SS (worst 125.0 ps), register skew 157.7 ps against the 50 ps goal, 1 port register beyond 30 ps at SS and 13 at FF, missed | top sign-off and layout targets, mend round 5, 0f1e7fd |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 7589a27 |
-| pixel bus | exactly three stages | three stages in every bench run and on the final netlist | mended seventh layout 43e9f68 |
+| pixel bus | exactly three stages | three stages in every bench run and on the final netlist | mend round 5, 0f1e7fd |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | DRC no marker on the 580 of 2,900 windows that the deck samples, LVS clean, no router violation | top sign-off, mended seventh layout 43e9f68 |
-| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.365% VDD, 1.037% VSS | tile sign-off 5d817a6, top sign-off mended seventh layout 43e9f68 |
+| DRC, LVS, top | clean | DRC no marker on the 580 of 2,900 windows that the deck samples, LVS clean, no router violation | top sign-off, mend round 5, 0f1e7fd |
+| static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top 1.365% VDD, 1.037% VSS | tile sign-off 5d817a6, top sign-off, mend round 5, 0f1e7fd |
 
 RTL freeze is declared at commit 7733c49. The measured cell areas are
 7,177.6 um2 for the tile, 6,308 um2 for the top's own cells and 15,385 um2
@@ -93,13 +88,11 @@ model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
 frozen; the self-checking bench; constraints of both levels in both modes;
 every flow stage of both levels from synthesis to GDS and views; the tile's
 sign-off; the floorplan check and the placement checks of CI, each seen to
-fail on a bad input. CI runs coverage at both levels. On the top's mended
-seventh layout every sign-off check passes but electrical and the record:
-lock, design, size, structure, bench, coverage, mutants, equiv, rtl,
-gatesim, crossings, placement, macros, grid, routing, power, ir, drc (on
-the windows that it samples), lvs, corners, parasitics, slack, clocks,
-electrical's capacitance items, sdc, constrained, exceptions, levels and
-goals. Scan shift through all 68 chains, the pixel bus and the four-state
+fail on a bad input. CI runs coverage at both levels. The top's whole sign-off passes, with its
+record row: lock, design, size, structure, bench, coverage, mutants, equiv,
+rtl, gatesim, crossings, placement, macros, grid, routing, power, ir, drc
+(on the windows that it samples), lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, levels and goals. Scan shift through all 68 chains, the pixel bus and the four-state
 reset check pass on the top's final netlist, and flat timing across both
 levels (each level's final netlist and SPEF) meets setup and hold in func
 and shift mode at SS and FF, every one of the 32 hops between tiles
@@ -107,20 +100,18 @@ included (design review B4).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- 5 pins miss the 320 ps slew limit at SS (worst 388.2 ps at
-  `pixel_repeater_south_20/A`), 5 at TT and 4 at FF, all inputs of pixel
-  repeaters. The mend's round 4 routed three of their nets again for a
-  corner spacing marker, and the new routes took a detour (209 um of wire
-  for a 129 um span) and thinner layers (`runs/furlong_mend4.rst`).
-- The sign-off record row for the top follows a passing run.
 - The project's own clock check of the top misses: 44 clock tree pins over
   60 ps at SS (worst 125.0 ps at the input of `clock_split_eco_2`, a
   buffer that the ECO split off a level-1 net), a register skew of
   157.7 ps against the 50 ps goal, and 1 port register beyond 30 ps of the
   mean at SS (+32.3 ps), 3 at TT and 13 at FF. Sign-off's clock checks,
   which judge clock pin slew at TT and port registers within 50 ps, pass.
-- The mend's fourth round routes in the database itself and needs a
-  33-minute detailed route; its scratch rounds 1 to 3 do not check corner
+- 48 output ports of the pixel bus see more than 300 ps of slew at SS
+  into the SDC's 4 fF (up to 410.5 ps at `pixel_out_data[16]`, before the
+  Vt ECO); no check judges a port's slew, and the mend's round 5 takes
+  load pins only (`runs/furlong_mend5.rst`).
+- The mend's rounds 4 and 5 route in the database itself and need 33- and
+  35-minute detailed routes; its scratch rounds 1 to 3 do not check corner
   spacing against the wires that they hold, and leave that to round 4.
 - Hold at FF is met by 8.1 ps in sign-off and by 2.8 ps in flat timing, on
   the stream hop from tile 9 to tile 10. On the mend's round-1 database
