@@ -155,7 +155,12 @@ First review
        83 to 94 ps ahead of the register mean of 656.8 ps, and the
        descriptor SRAMs' at 671.7 to 740.8 ps, up to 84 ps after it,
        against the finding's 50 ps ahead (finish report,
-       ``runs/furlong_route7.rst``).
+       ``runs/furlong_route7.rst``). After the mend's fifth round, with the tree as the mend
+       left it, the project's clock check at SS lands the coordinate, match
+       and correspondence SRAM clock pins 57.8 to 75.6 ps ahead of the
+       registers around each, and the descriptor SRAMs' 5.7 to 29.3 ps
+       after theirs; hold is met at every corner in the passing sign-off
+       run (``runs/furlong_mend5.rst``).
    * - B4
      - A chain hop between tiles is about 30 ps at FF, leaving little for
        skew.
@@ -197,7 +202,8 @@ First review
        on that same hop, so there the views hold about 13 ps more than flat
        timing (``runs/furlong_mend.rst``). With the mend's fourth round all
        32 hops pass at SS and FF in both modes, the worst by +2.8 ps at FF
-       on the same hop (``runs/furlong_mend4.rst``).
+       on the same hop (``runs/furlong_mend4.rst``). The fifth round leaves
+       that unchanged (``runs/furlong_mend5.rst``).
 
 Second review
 -------------

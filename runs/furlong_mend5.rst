@@ -145,7 +145,11 @@ nets of the tree and 3 registers of one leaf net: 12 on
 tile trunk, and 3 on ``clock_split_grt1_3``'s net at 60.1 to 60.4 ps
 (listed by a probe, an STA session on the sign-off run's SS parasitics that
 is not in the repository). The upper nets' drivers are BUFx16f, the largest buffer
-already, so the mend needs more buffers in the tree's upper levels.
+already, so the mend needs more buffers in the tree's upper levels. The
+same check lands the coordinate, match and correspondence SRAM clock pins
+57.8 to 75.6 ps ahead of the registers around each at SS, and the four
+descriptor SRAMs' 5.7 to 29.3 ps after theirs (design review B3 asks for
+about 50 ps ahead).
 
 Left open
 ---------
