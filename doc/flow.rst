@@ -641,7 +641,7 @@ examined further, and the run was stopped there.
 
 Round 5 (``mend_slew.tcl``, its own stamp after round 4) reads a fresh
 extraction of round 4's database and takes every data net whose loads see
-more than 300 ps at SS or FF, an output port counting as a load. Round 4 had routed some pixel repeater nets
+more than 300 ps at SS or FF. Round 4 had routed some pixel repeater nets
 again because its check paired them with a neighbour at a repeater's pin,
 and their new routes left the bus's M7 tracks over the tiles for M4 and M5
 in a channel between tiles: 209 um of wire for a 129 um span, 388 ps at SS

@@ -8,8 +8,7 @@
 # of wire for a 129 um span and 388 ps of slew at SS, against 320
 # (runs/furlong_mend4.rst). A larger driver does not mend it: on the same
 # wire a BUFx16f still gives 340 ps. Here each data net whose loads see more
-# than 300 ps at SS or FF on round 4's extraction (an output port counts as
-# a load) loses its wire and gets
+# than 300 ps at SS or FF on round 4's extraction loses its wire and gets
 # guides of its own: a corridor on M6 and M7 over its pins' bounding box,
 # widened by 10 um on each side, and every layer from M1 to M7 over each pin.
 # The detailed router then routes these nets alone, with every other net's
@@ -47,27 +46,18 @@ foreach line [split $report \n] {
     continue
   }
   # The report leaves the escapes out of instance names: the tiles'
-  # g_tile\[8\].u_tile is printed g_tile[8].u_tile. An output port counts
-  # as a load: round 4 also routed the nets of some pixel outputs again,
-  # and they came out at up to 410 ps at SS into the SDC's 4 fF.
-  set db_net NULL
+  # g_tile\[8\].u_tile is printed g_tile[8].u_tile.
+  set iterm NULL
   set cut [string last / $pin]
   if {$cut > 0} {
     set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]]
     set iterm [$block findITerm $inst_name/[string range $pin [expr {$cut + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
-      set db_net [$iterm getNet]
-    }
-  } else {
-    set bterm [$block findBTerm $pin]
-    if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
-      set db_net [$bterm getNet]
-    }
   }
-  if {$db_net eq "NULL"} {
-    puts "mend: slew $slew ps at $pin, neither a load pin nor an output port, left"
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    puts "mend: slew $slew ps at $pin, not a load pin, left"
     continue
   }
+  set db_net [$iterm getNet]
   if {[$db_net getSigType] eq "CLOCK"} {
     puts "mend: slew $slew ps at $pin on a clock net, left"
     continue
