@@ -162,5 +162,10 @@ Left open
   routed 13 ``pixel_out_data`` nets again, ``pixel_out_data[16]`` and
   ``[32]`` among them as the other nets of the markers above; in the final
   DEF ``pixel_out_data[16]`` runs east for about 40 um along both of its
-  ends. The other ports were not examined.
+  ends. The other ports were not examined. Round 5 with an output port
+  counted as a load (commit 27b306a) listed 59 nets; run through ``make
+  gds-top`` on 14 threads, its detailed route went 86 -> 68 -> 68
+  violations in three passes and was killed by the kernel's out-of-memory
+  reaper in the fourth (peak 49.0 GB of the machine's 48), so that commit
+  was reverted (663fa82).
 * Round 5 needs a whole-die detailed route, 35 minutes for 11 nets.

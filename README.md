@@ -39,7 +39,8 @@ for byte that of the earlier run at f5b0711), round 4 at commit 43e9f68
 (`runs/furlong_mend4.rst`), and round 5, the Vt ECO, the finish, the GDS
 and the views at commit 0f1e7fd, from the passing sign-off run on that
 result and the project's own checks (`runs/furlong_mend5.rst`). Later
-commits change documents and records only. The global route stage has not
+commits change documents and records, and one changed round 5, which its
+revert undid, so the flow files are those of 0f1e7fd. The global route stage has not
 repeated exactly between runs of the same inputs, so a clean `make signoff`
 may not reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
@@ -109,7 +110,9 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - 48 output ports of the pixel bus see more than 300 ps of slew at SS
   into the SDC's 4 fF (up to 410.5 ps at `pixel_out_data[16]`, before the
   Vt ECO); no check judges a port's slew, and the mend's round 5 takes
-  load pins only (`runs/furlong_mend5.rst`).
+  load pins only. Round 5 with the output ports counted as loads (59 nets)
+  ran out of the machine's 48 GB in its detailed route on 14 threads and
+  was reverted (`runs/furlong_mend5.rst`).
 - The mend's rounds 4 and 5 route in the database itself and need 33- and
   35-minute detailed routes; its scratch rounds 1 to 3 do not check corner
   spacing against the wires that they hold, and leave that to round 4.
