@@ -85,6 +85,12 @@ at SS::
     input814/A                   69.9 ps   (338.3)
     g_tile[0].u_tile/stream_in_data[215]  219.6 ps
 
+After the revert below, ``make gds-top views-top`` ran round 5 again on
+14 threads (37.6 minutes): its database came out byte for byte as in this
+run (md5 of ``5_3_mend_5.odb`` equal to that of the signed-off
+``5_3_mend.odb``, 5c2539e6...), and every later stage found its stamp
+unchanged.
+
 The Vt ECO then found nothing to do (``vt before: setup 1.6 ps, hold
 8.1 ps, 0 slew misses``) and made no swap.
 
@@ -167,5 +173,7 @@ Left open
   gds-top`` on 14 threads, its detailed route went 86 -> 68 -> 68
   violations in three passes and was killed by the kernel's out-of-memory
   reaper in the fourth (peak 49.0 GB of the machine's 48), so that commit
-  was reverted (663fa82).
+  was reverted (663fa82). The same script on 8 threads, in a scratch build folder,
+  reached 86 violations after its first pass (about 25 minutes) and was
+  stopped there.
 * Round 5 needs a whole-die detailed route, 35 minutes for 11 nets.
