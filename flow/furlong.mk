@@ -167,13 +167,32 @@ MEND_SLEW_FILES := flow/furlong/mend_slew.tcl flow/furlong/mend_extract.tcl
 $(TOP)/stamps/mend_slew: $(TOP)/5_3_mend_4.odb $(MEND_SLEW_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
 
-$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_slew
+$(TOP)/5_3_mend_5.odb: $(TOP)/stamps/mend_slew
 	@rm -f $(TOP)/5_3_mend_5* $(TOP)/reports/5_3_mend_5_*
 	$(call mend_extract,5,$(TOP)/5_3_mend_4.odb)
 	MEND_INPUT=$(TOP)/5_3_mend_4.odb $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash \
 	  -exit -threads $(ROUTE_THREADS) flow/furlong/mend_slew.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_5.log
-	@test -f $(TOP)/5_3_mend_5.odb
-	cp $(TOP)/5_3_mend_5.odb $@
+	@test -f $@
+
+# Round 6 puts repeaters on the clock nets whose wires alone take their
+# loads over the clock slew limit at SS (mend_clock.tcl), and routes their
+# wires as round 5 does. Its detailed route runs on 10 threads: the whole top
+# in one router session took 37 GB at 14 threads for 11 nets and ran out of
+# the machine's 48 GB for 59.
+MEND_CLOCK_FILES := flow/furlong/mend_clock.tcl flow/furlong/mend_extract.tcl flow/furlong/clock_edits.tcl \
+  flow/furlong/clock_estimate.tcl
+MEND_CLOCK_THREADS ?= 10
+
+$(TOP)/stamps/mend_clock: $(TOP)/5_3_mend_5.odb $(MEND_CLOCK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
+	$(call stamp,$(MEND_CLOCK_THREADS))
+
+$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_clock
+	@rm -f $(TOP)/5_3_mend_6* $(TOP)/reports/5_3_mend_6_*
+	$(call mend_extract,6,$(TOP)/5_3_mend_5.odb)
+	MEND_INPUT=$(TOP)/5_3_mend_5.odb $(TOP_VIEWS) THREADS=$(MEND_CLOCK_THREADS) $(TIMED) $(OPENROAD) -no_init \
+	  -no_splash -exit -threads $(MEND_CLOCK_THREADS) flow/furlong/mend_clock.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_6.log
+	@test -f $(TOP)/5_3_mend_6.odb
+	cp $(TOP)/5_3_mend_6.odb $@
 
 # The mend runs unless TOP_MEND=0, which gives the finish the ECO's
 # database as before. Its round 4 cleared the 224 corner spacing violations

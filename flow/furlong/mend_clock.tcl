@@ -1,0 +1,319 @@
+# furlong mend, round 6: repeaters on the long clock wires
+#
+# After round 5, 44 clock pins of the top see more than the SDC's 60 ps at
+# SS. All of them hang on the upper levels of the tree: nets of 120 to 240 um
+# on M6 and M7 whose drivers are BUFx16f already, with 25 to 50 ps at the
+# driver and up to 125 ps at the far loads (runs/furlong_mend5.rst). The
+# wire's own resistance makes the slew there, so a larger driver does not
+# mend it. Each group of loads that lies far from its driver gets a repeater
+# of the driver's size between them, placed so that the wire before it and
+# the wires after it are about equally long. Both branches of a level get
+# one where both miss, so the tree stays balanced. The wires into and out of
+# each repeater are routed as in round 5, in corridors on M6 and M7.
+
+source flow/furlong/settings.tcl
+set_thread_count $threads
+
+set input $::env(MEND_INPUT)
+set output $build_dir/5_3_mend_6
+read_db $input
+source flow/furlong/corners.tcl
+source flow/furlong/reports.tcl
+source flow/furlong/clock_edits.tcl
+source flow/furlong/clock_estimate.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Limits
+# A net is mended where a load is over 55 ps at SS and the wire adds more
+# than 15 ps to the driver's own slew. Loads within 40 um of each other form
+# one group, and a group nearer than 40 um to the driver keeps it.
+set limit 55.0
+set wire_share 15.0
+set group_span 40.0
+set reach 40.0
+
+# Timing on round 5's extraction, both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner ${output}_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+puts "mend: before the repeaters"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "furlong_tile"} {
+    lappend tiles $inst
+  }
+}
+report_tile_pins $tiles
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc slew {iterm} {
+  return [get_property [get_pins [$iterm getName]] slew_max]
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc distance {a b} {
+  return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+# Groups of loads by single linkage within the group span
+proc load_groups {loads} {
+  set groups {}
+  foreach iterm $loads {
+    set here [centre $iterm]
+    set joined [list $iterm]
+    set kept {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        if {[distance $here [centre $other]] <= $::group_span} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend kept $group
+      }
+    }
+    set groups [linsert $kept end $joined]
+  }
+  return $groups
+}
+
+# Repeaters for one net: returns the number added
+proc add_repeaters {db_net pass} {
+  lassign [driver_and_loads $db_net] driver loads
+  if {$driver eq "" || ![llength $loads]} {
+    return 0
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+    return 0
+  }
+  set driver_slew [slew $driver]
+  set worst 0.0
+  foreach iterm $loads {
+    set worst [expr {max($worst, [slew $iterm])}]
+  }
+  if {$worst <= $::limit} {
+    return 0
+  }
+  if {$worst - $driver_slew <= $::wire_share} {
+    puts [format "mend: %s %.1f ps at its loads, %.1f ps at its driver, left" [$db_net getName] $worst $driver_slew]
+    return 0
+  }
+
+  set from [centre $driver]
+  set added 0
+  foreach group [load_groups $loads] {
+    set over 0
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      if {[slew $iterm] > $::limit} {
+        set over 1
+      }
+      lassign [centre $iterm] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    if {!$over} continue
+    set to [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set span 0.0
+    foreach iterm $group {
+      set span [expr {max($span, [distance $to [centre $iterm]])}]
+    }
+    set length [distance $from $to]
+    if {$length < $::reach} {
+      puts [format "mend: %s, %d loads %.1f um from the driver, left" [$db_net getName] [llength $group] $length]
+      continue
+    }
+    # The repeater's input wire runs as far as its longest output wire.
+    set share [expr {min(0.8, ($length + $span) / (2.0 * $length))}]
+    set repeater_x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+    set repeater_y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+    set name clock_repeater_${pass}_$::repeaters
+    add_delay_buffer $name [get_nets -of_objects [get_pins [$driver getName]]] \
+      [lmap iterm $group {get_pins [$iterm getName]}] $repeater_x $repeater_y [$master getName]
+    dict set ::repeater_nets [$db_net getName] 1
+    dict set ::repeater_nets [[[[$::block findInst $name] findITerm Y] getNet] getName] 1
+    incr ::repeaters
+    incr added
+    puts [format "mend: %s, %d loads %.1f um from the driver (%.1f ps), repeater %s %.0f%% of the way" \
+      [$db_net getName] [llength $group] $length $worst $name [expr {100 * $share}]]
+  }
+  return $added
+}
+
+# Legalization of the new repeaters only
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::placed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement {100 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wire estimates for the nets of the repeaters, in place of their extracted
+# sections (clock_estimate.tcl), then timing again
+proc read_estimate {} {
+  set nets [lmap name [dict keys $::repeater_nets] {$::block findNet $name}]
+  foreach line [clock_estimate::merge $nets ${::output}_before.spef ${::output}_edited.spef {}] {
+    puts $line
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${::output}_edited.spef
+  }
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Repeaters, level by level
+# A net's slew comes partly from its driver's input, so after each pass the
+# nets below are judged again on the estimated wires.
+set repeaters 0
+set repeater_nets {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  foreach db_net [$block getNets] {
+    if {[$db_net getSigType] ne "CLOCK" || [$db_net isSpecial]} continue
+    incr added [add_repeaters $db_net $pass]
+  }
+  if {!$added} break
+  legalize
+  read_estimate
+}
+check_placement -verbose
+
+# Placement and slew of each repeater after legalization
+foreach inst [$block getInsts] {
+  if {![string match clock_repeater_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set input_pin [$inst findITerm A]
+  set worst 0.0
+  foreach iterm [lindex [driver_and_loads [[$inst findITerm Y] getNet]] 1] {
+    set worst [expr {max($worst, [slew $iterm])}]
+  }
+  puts [format "repeater %s at (%.1f, %.1f): %.1f ps at its input, %.1f ps at its loads" [$inst getName] \
+    [um $x] [um $y] [slew $input_pin] $worst]
+}
+puts "mend: $repeaters repeaters, [dict size $repeater_nets] nets to route"
+puts "mend: after the repeaters, on estimated wires"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tile_pins $tiles
+with_output_to_variable over { report_check_types -max_slew -violators }
+set count 0
+foreach line [split $over \n] {
+  if {[regexp {VIOLATED} $line]} {
+    incr count
+  }
+}
+puts "mend: $count pins over the SDC's slew limits on estimated wires"
+
+# Guides of the repeaters' nets only
+# Every other net keeps its wires, and the router routes only the nets that
+# have guides: a corridor on M6 and M7 over the pins' bounding box, widened
+# by 10 um on each side, and every layer from M1 to M7 over each pin.
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+set layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  lappend layers [$tech findLayer $name]
+}
+proc add_guide {net layer xl yl xh yh} {
+  set box [odb::Rect]
+  $box init $xl $yl $xh $yh
+  odb::dbGuide_create $net $layer $layer $box 0
+}
+set margin [expr {round(10.0 * $dbu)}]
+set pin_margin [expr {round(0.6 * $dbu)}]
+set names [open ${output}_nets.txt w]
+foreach name [dict keys $repeater_nets] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set xl [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set yl [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set xh [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set yh [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  foreach layer [lrange $layers 5 6] {
+    add_guide $net $layer [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]
+  }
+  foreach box $boxes {
+    foreach layer $layers {
+      add_guide $net $layer [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+        [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]
+    }
+  }
+  puts $names $name
+}
+close $names
+
+# Detailed route of the listed nets, non-default rules off as in rounds 4
+# and 5
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set report $build_dir/reports/5_3_mend_6_drc.rpt
+file delete $report
+if {$repeaters} {
+  detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+}
+if {![file exists $report]} {
+  close [open $report w]
+}
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+set unrouted 0
+foreach name [dict keys $repeater_nets] {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    puts "mend: $name has no wire"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "mend: $unrouted repeater nets have no wire"
+}
+write_db ${output}.odb
+foreach name [dict keys $repeater_nets] {
+  report_wire_length -net [string map {[ \\[ ] \\]} $name] -detailed_route -verbose
+}
