@@ -20,16 +20,15 @@ read_db $input
 source flow/furlong/corners.tcl
 source flow/furlong/reports.tcl
 source flow/furlong/clock_edits.tcl
-source flow/furlong/clock_estimate.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Limits
-# A net is mended where a load is over 55 ps at SS and the wire adds more
+# A net is mended where a load is over 56 ps at SS and the wire adds more
 # than 15 ps to the driver's own slew. Loads within 40 um of each other form
 # one group, and a group nearer than 40 um to the driver keeps it.
-set limit 55.0
+set limit 56.0
 set wire_share 15.0
 set group_span 40.0
 set reach 40.0
@@ -101,8 +100,67 @@ proc load_groups {loads} {
   return $groups
 }
 
+# A point on one of the two rectilinear paths from the driver to a group,
+# outside the macros, as near as can be to the given share of the way.
+# SRAMs fill the band between x = 287 and 457 um, so a point there would
+# be legalized up to 45 um away.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+
+proc free {x y} {
+  set halo [expr {2.0 * $::dbu}]
+  if {$x < [$::core xMin] + $halo || $x > [$::core xMax] - $halo ||
+      $y < [$::core yMin] + $halo || $y > [$::core yMax] - $halo} {
+    return 0
+  }
+  foreach box $::macro_boxes {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc free_point {from to share} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set total [expr {abs($dx) + abs($dy)}]
+  set fractions {}
+  for {set step 0} {$step <= 24} {incr step} {
+    set fraction [expr {0.2 + 0.025 * $step}]
+    lappend fractions [list [expr {abs($fraction - $share)}] $fraction]
+  }
+  foreach pair [lsort -real -index 0 $fractions] {
+    set fraction [lindex $pair 1]
+    set run [expr {$fraction * $total}]
+    # Across first, then along; and along first, then across
+    foreach order {xy yx} {
+      if {$order eq "xy"} {
+        set first [expr {min($run, abs($dx))}]
+        set x [expr {$x0 + ($dx < 0 ? -$first : $first)}]
+        set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($run - $first)}]
+      } else {
+        set first [expr {min($run, abs($dy))}]
+        set y [expr {$y0 + ($dy < 0 ? -$first : $first)}]
+        set x [expr {$x0 + ($dx < 0 ? -1 : 1) * ($run - $first)}]
+      }
+      if {[free $x $y]} {
+        return [list $x $y $fraction]
+      }
+    }
+  }
+  return ""
+}
+
 # Repeaters for one net: returns the number added
-proc add_repeaters {db_net pass} {
+proc add_repeaters {db_net} {
   lassign [driver_and_loads $db_net] driver loads
   if {$driver eq "" || ![llength $loads]} {
     return 0
@@ -151,9 +209,15 @@ proc add_repeaters {db_net pass} {
     }
     # The repeater's input wire runs as far as its longest output wire.
     set share [expr {min(0.8, ($length + $span) / (2.0 * $length))}]
-    set repeater_x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
-    set repeater_y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
-    set name clock_repeater_${pass}_$::repeaters
+    set point [free_point $from $to $share]
+    if {$point eq ""} {
+      puts [format "mend: %s, %d loads %.1f um from the driver, no free site on the way, left" \
+        [$db_net getName] [llength $group] $length]
+      continue
+    }
+    lassign $point repeater_x repeater_y share
+    dict set ::targets clock_repeater_$::repeaters [list $repeater_x $repeater_y]
+    set name clock_repeater_$::repeaters
     add_delay_buffer $name [get_nets -of_objects [get_pins [$driver getName]]] \
       [lmap iterm $group {get_pins [$iterm getName]}] $repeater_x $repeater_y [$master getName]
     dict set ::repeater_nets [$db_net getName] 1
@@ -180,62 +244,29 @@ proc legalize {} {
   }
 }
 
-# Wire estimates for the nets of the repeaters, in place of their extracted
-# sections (clock_estimate.tcl), then timing again
-proc read_estimate {} {
-  set nets [lmap name [dict keys $::repeater_nets] {$::block findNet $name}]
-  foreach line [clock_estimate::merge $nets ${::output}_before.spef ${::output}_edited.spef {}] {
-    puts $line
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${::output}_edited.spef
-  }
-  read_sdc $::func_sdc
-  set_propagated_clock [all_clocks]
-}
-
-# Repeaters, level by level
-# A net's slew comes partly from its driver's input, so after each pass the
-# nets below are judged again on the estimated wires.
+# One pass on the extracted wires. In a trial, a second pass on the wire
+# estimates of clock_estimate.tcl put 58.9 ps on two repeaters 45 um from a
+# BUFx16f, where the extraction gives 62.2 ps at 72 um from the same driver,
+# and added repeaters that no extracted wire calls for.
 set repeaters 0
 set repeater_nets {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set added 0
-  foreach db_net [$block getNets] {
-    if {[$db_net getSigType] ne "CLOCK" || [$db_net isSpecial]} continue
-    incr added [add_repeaters $db_net $pass]
-  }
-  if {!$added} break
-  legalize
-  read_estimate
+set targets {}
+foreach db_net [$block getNets] {
+  if {[$db_net getSigType] ne "CLOCK" || [$db_net isSpecial]} continue
+  add_repeaters $db_net
 }
+legalize
 check_placement -verbose
 
-# Placement and slew of each repeater after legalization
+# Each repeater after legalization
 foreach inst [$block getInsts] {
   if {![string match clock_repeater_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
-  set input_pin [$inst findITerm A]
-  set worst 0.0
-  foreach iterm [lindex [driver_and_loads [[$inst findITerm Y] getNet]] 1] {
-    set worst [expr {max($worst, [slew $iterm])}]
-  }
-  puts [format "repeater %s at (%.1f, %.1f): %.1f ps at its input, %.1f ps at its loads" [$inst getName] \
-    [um $x] [um $y] [slew $input_pin] $worst]
+  lassign [dict get $targets [$inst getName]] target_x target_y
+  puts [format "mend: repeater %s at (%.1f, %.1f), %.1f um from its target" [$inst getName] [um $x] [um $y] \
+    [distance [list $x $y] [list $target_x $target_y]]]
 }
 puts "mend: $repeaters repeaters, [dict size $repeater_nets] nets to route"
-puts "mend: after the repeaters, on estimated wires"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tile_pins $tiles
-with_output_to_variable over { report_check_types -max_slew -violators }
-set count 0
-foreach line [split $over \n] {
-  if {[regexp {VIOLATED} $line]} {
-    incr count
-  }
-}
-puts "mend: $count pins over the SDC's slew limits on estimated wires"
 
 # Guides of the repeaters' nets only
 # Every other net keeps its wires, and the router routes only the nets that
