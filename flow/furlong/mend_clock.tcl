@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 
 proc free {x y} {
-  set halo [expr {2.0 * $::dbu}]
+  set halo [expr {0.3 * $::dbu}]
   if {$x < [$::core xMin] + $halo || $x > [$::core xMax] - $halo ||
       $y < [$::core yMin] + $halo || $y > [$::core yMax] - $halo} {
     return 0
