@@ -101,9 +101,9 @@ proc load_groups {loads} {
 }
 
 # A point on one of the two rectilinear paths from the driver to a group,
-# outside the macros, as near as can be to the given share of the way.
-# SRAMs fill the band between x = 287 and 457 um, so a point there would
-# be legalized up to 45 um away.
+# outside the macros and the full rows, as near as can be to the given share
+# of the way. In trials a point on an SRAM was legalized 45 um away, and one
+# in full rows 35 um.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -111,6 +111,31 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
+
+# Cell area in bins of 2 um, to keep repeaters out of full rows
+set bin [expr {2 * $dbu}]
+set used {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {[$box xCenter] / $bin}],[expr {[$box yCenter] / $bin}]
+  dict incr used $key [expr {[$box getDX] * [$box getDY]}]
+}
+
+proc crowded {x y} {
+  set column [expr {int($x) / $::bin}]
+  set row [expr {int($y) / $::bin}]
+  set area 0
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [expr {$column + $i}],[expr {$row + $j}]
+      if {[dict exists $::used $key]} {
+        incr area [dict get $::used $key]
+      }
+    }
+  }
+  return [expr {$area > 0.75 * 9 * $::bin * $::bin}]
+}
 
 proc free {x y} {
   set halo [expr {0.3 * $::dbu}]
@@ -123,7 +148,7 @@ proc free {x y} {
       return 0
     }
   }
-  return 1
+  return [expr {![crowded $x $y]}]
 }
 
 proc free_point {from to share} {
