@@ -118,7 +118,7 @@ set used {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set key [expr {[$box xCenter] / $bin}],[expr {[$box yCenter] / $bin}]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
   dict incr used $key [expr {[$box getDX] * [$box getDY]}]
 }
 
