@@ -101,19 +101,20 @@ proc load_groups {loads} {
 }
 
 # A point on one of the two rectilinear paths from the driver to a group,
-# outside the macros and the full rows, as near as can be to the given share
+# on a row and out of the full ones, as near as can be to the given share
 # of the way. In trials a point on an SRAM was legalized 45 um away, and one
 # in full rows 35 um.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
+# Rows stop at the macros' halos, so a point on a row is outside them.
+set bin [expr {2 * $dbu}]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set key [expr {[$box yMin] / $bin}]} {$key <= [$box yMax] / $bin} {incr key} {
+    dict lappend rows $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set core [$block getCoreArea]
 
 # Cell area in bins of 2 um, to keep repeaters out of full rows
-set bin [expr {2 * $dbu}]
 set used {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -138,17 +139,18 @@ proc crowded {x y} {
 }
 
 proc free {x y} {
-  set halo [expr {0.3 * $::dbu}]
-  if {$x < [$::core xMin] + $halo || $x > [$::core xMax] - $halo ||
-      $y < [$::core yMin] + $halo || $y > [$::core yMax] - $halo} {
+  set key [expr {int($y) / $::bin}]
+  if {![dict exists $::rows $key]} {
     return 0
   }
-  foreach box $::macro_boxes {
-    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-      return 0
+  set room [expr {$::dbu}]
+  foreach segment [dict get $::rows $key] {
+    lassign $segment xl yl xh yh
+    if {$y >= $yl && $y <= $yh && $x >= $xl + $room && $x <= $xh - $room} {
+      return [expr {![crowded $x $y]}]
     }
   }
-  return [expr {![crowded $x $y]}]
+  return 0
 }
 
 proc free_point {from to share} {
