@@ -295,15 +295,82 @@ foreach inst [$block getInsts] {
 }
 puts "mend: $repeaters repeaters, [dict size $repeater_nets] nets to route"
 
-# Guides of the repeaters' nets only
-# Every other net keeps its wires, and the router routes only the nets that
-# have guides: a corridor on M6 and M7 over the pins' bounding box, widened
-# by 10 um on each side, and every layer from M1 to M7 over each pin.
+# Nets whose wires on M1 to M3 run over a repeater
+# The repeaters stand on free sites, but other nets' wires may cross them,
+# and the router routes again only nets that have guides. In a trial
+# without this step it kept 19 violations after three passes and then
+# stopped with an exception (vector<bool>::_M_fill_insert). Those nets lose
+# their wires and get a global route; the global router routes only nets
+# without wires.
+set cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_repeater_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set reach_box [expr {round(20.0 * $dbu)}]
+set crossing {}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $repeater_nets [$net getName]]} continue
+  set box [$net getTermBBox]
+  set near 0
+  foreach cell $cells {
+    lassign $cell xl yl xh yh
+    if {[$box xMin] - $reach_box < $xh && [$box xMax] + $reach_box > $xl &&
+        [$box yMin] - $reach_box < $yh && [$box yMax] + $reach_box > $yl} {
+      set near 1
+    }
+  }
+  if {!$near} continue
+  $iterator begin [$net getWire]
+  set hit 0
+  while {!$hit && [$iterator getNextPath $path]} {
+    while {!$hit && [$iterator getNextShape $shape]} {
+      if {[[odb::dbWirePathShape_layer_get $shape] getName] ni {M1 M2 M3}} continue
+      set rect [odb::dbWirePathShape_shape_get $shape]
+      foreach cell $cells {
+        lassign $cell xl yl xh yh
+        if {[$rect xMin] < $xh && [$rect xMax] > $xl && [$rect yMin] < $yh && [$rect yMax] > $yl} {
+          set hit 1
+          break
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set crossing [$net getName] 1
+  }
+}
+puts "mend: [dict size $crossing] nets cross a repeater on M1 to M3: [dict keys $crossing]"
+
+# Global route of the crossing nets
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach name [concat [dict keys $repeater_nets] [dict keys $crossing]] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
 }
+global_route -congestion_report_file $build_dir/reports/5_3_mend_6_congestion.rpt -allow_congestion -verbose
+foreach net [$block getNets] {
+  if {[dict exists $crossing [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+
+# Guides of the repeaters' nets
+# A corridor on M6 and M7 over the pins' bounding box, widened by 10 um on
+# each side, and every layer from M1 to M7 over each pin, as in round 5
 set layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   lappend layers [$tech findLayer $name]
@@ -318,9 +385,6 @@ set pin_margin [expr {round(0.6 * $dbu)}]
 set names [open ${output}_nets.txt w]
 foreach name [dict keys $repeater_nets] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
   set xl [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
   set yl [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
@@ -337,7 +401,11 @@ foreach name [dict keys $repeater_nets] {
   }
   puts $names $name
 }
+foreach name [dict keys $crossing] {
+  puts $names $name
+}
 close $names
+write_db ${output}_placed.odb
 
 # Detailed route of the listed nets, non-default rules off as in rounds 4
 # and 5
@@ -349,7 +417,6 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set report $build_dir/reports/5_3_mend_6_drc.rpt
 file delete $report
 if {$repeaters} {
@@ -362,14 +429,14 @@ foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
 set unrouted 0
-foreach name [dict keys $repeater_nets] {
+foreach name [concat [dict keys $repeater_nets] [dict keys $crossing]] {
   if {[[$block findNet $name] getWire] eq "NULL"} {
     puts "mend: $name has no wire"
     incr unrouted
   }
 }
 if {$unrouted} {
-  error "mend: $unrouted repeater nets have no wire"
+  error "mend: $unrouted listed nets have no wire"
 }
 write_db ${output}.odb
 foreach name [dict keys $repeater_nets] {
