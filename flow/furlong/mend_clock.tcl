@@ -1,15 +1,15 @@
 # furlong mend, round 6: repeaters on the long clock wires
 #
 # After round 5, 44 clock pins of the top see more than the SDC's 60 ps at
-# SS. All of them hang on the upper levels of the tree: nets of 120 to 240 um
-# on M6 and M7 whose drivers are BUFx16f already, with 25 to 50 ps at the
-# driver and up to 125 ps at the far loads (runs/furlong_mend5.rst). The
-# wire's own resistance makes the slew there, so a larger driver does not
-# mend it. Each group of loads that lies far from its driver gets a repeater
-# of the driver's size between them, placed so that the wire before it and
-# the wires after it are about equally long. Both branches of a level get
-# one where both miss, so the tree stays balanced. The wires into and out of
-# each repeater are routed as in round 5, in corridors on M6 and M7.
+# SS. All of them hang on the upper levels of the tree: on the signed-off
+# layout of runs/furlong_mend5.rst, nets of 120 to 240 um on M6 and M7 whose
+# drivers are BUFx16f already, with 24 to 49 ps at the driver and up to
+# 125 ps at the far loads. The wire's own resistance makes the slew there, so
+# a larger driver does not mend it. Each group of loads that lies far from
+# its driver gets a repeater of the driver's size between them, placed so
+# that the wire before it and the wires after it are about equally long.
+# Where both branches of a net miss, both get one. The repeaters' wires are
+# routed as in round 5, in corridors on M6 and M7.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -18,7 +18,6 @@ set input $::env(MEND_INPUT)
 set output $build_dir/5_3_mend_6
 read_db $input
 source flow/furlong/corners.tcl
-source flow/furlong/reports.tcl
 source flow/furlong/clock_edits.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -102,8 +101,8 @@ proc load_groups {loads} {
 
 # A point on one of the two rectilinear paths from the driver to a group,
 # on a row and out of the full ones, as near as can be to the given share
-# of the way. In trials a point on an SRAM was legalized 45 um away, and one
-# in full rows 35 um.
+# of the way. In trials, points off the rows were legalized up to 45 um
+# away.
 # Rows stop at the macros' halos, so a point on a row is outside them.
 set bin [expr {2 * $dbu}]
 set rows {}
