@@ -9,7 +9,7 @@
 # its driver gets a repeater of the driver's size between them, placed so
 # that the wire before it and the wires after it are about equally long.
 # Where both branches of a net miss, both get one. The repeaters' wires are
-# routed as in round 5, in corridors on M6 and M7.
+# routed in the database itself as in round 4.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -20,7 +20,6 @@ read_db $input
 source flow/furlong/corners.tcl
 source flow/furlong/clock_edits.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Limits
@@ -296,11 +295,10 @@ puts "mend: $repeaters repeaters, [dict size $repeater_nets] nets to route"
 
 # Nets whose wires on M1 to M3 run over a repeater
 # The repeaters stand on free sites, but other nets' wires may cross them,
-# and the router routes again only nets that have guides. In a trial
-# without this step it kept 19 violations after three passes and then
-# stopped with an exception (vector<bool>::_M_fill_insert). Those nets lose
+# and the router routes again only nets that have guides. Those nets lose
 # their wires and get a global route; the global router routes only nets
-# without wires.
+# without wires. A trial without this step kept 19 violations after three
+# passes and then stopped with an exception (vector<bool>::_M_fill_insert).
 set cells {}
 foreach inst [$block getInsts] {
   if {[string match clock_repeater_* [$inst getName]]} {
@@ -346,9 +344,15 @@ foreach net [$block getNets] {
 }
 puts "mend: [dict size $crossing] nets cross a repeater on M1 to M3: [dict keys $crossing]"
 
-# Global route of the crossing nets
+# Global route of the repeaters' nets and the crossing nets
+# Round 5's hand-made guides (an M6 and M7 corridor, and every layer over
+# each pin) left 19 violations here after three passes, twice, and the
+# router then stopped with the exception above; check_drc found no marker
+# near a repeater before the route. The global router plans each pin's
+# climb to M6 against the wires already there, as in round 4.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach name [concat [dict keys $repeater_nets] [dict keys $crossing]] {
+set listed [dict merge $repeater_nets $crossing]
+foreach name [dict keys $listed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -360,49 +364,21 @@ foreach net [$block getNets] {
   }
 }
 global_route -congestion_report_file $build_dir/reports/5_3_mend_6_congestion.rpt -allow_congestion -verbose
+set guided 0
 foreach net [$block getNets] {
-  if {[dict exists $crossing [$net getName]]} continue
+  if {[dict exists $listed [$net getName]]} {
+    if {[llength [$net getGuides]]} {
+      incr guided
+    }
+    continue
+  }
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
 }
-
-# Guides of the repeaters' nets
-# A corridor on M6 and M7 over the pins' bounding box, widened by 10 um on
-# each side, and every layer from M1 to M7 over each pin, as in round 5
-set layers {}
-foreach name {M1 M2 M3 M4 M5 M6 M7} {
-  lappend layers [$tech findLayer $name]
-}
-proc add_guide {net layer xl yl xh yh} {
-  set box [odb::Rect]
-  $box init $xl $yl $xh $yh
-  odb::dbGuide_create $net $layer $layer $box 0
-}
-set margin [expr {round(10.0 * $dbu)}]
-set pin_margin [expr {round(0.6 * $dbu)}]
+puts "mend: [dict size $listed] listed nets, $guided with guides"
 set names [open ${output}_nets.txt w]
-foreach name [dict keys $repeater_nets] {
-  set net [$block findNet $name]
-  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-  set xl [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set yl [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-  set xh [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set yh [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  foreach layer [lrange $layers 5 6] {
-    add_guide $net $layer [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]
-  }
-  foreach box $boxes {
-    foreach layer $layers {
-      add_guide $net $layer [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
-        [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]
-    }
-  }
-  puts $names $name
-}
-foreach name [dict keys $crossing] {
-  puts $names $name
-}
+puts $names [join [dict keys $listed] \n]
 close $names
 write_db ${output}_placed.odb
 
@@ -419,7 +395,7 @@ foreach net [$block getNets] {
 set report $build_dir/reports/5_3_mend_6_drc.rpt
 file delete $report
 if {$repeaters} {
-  detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
 }
 if {![file exists $report]} {
   close [open $report w]
@@ -428,7 +404,7 @@ foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
 set unrouted 0
-foreach name [concat [dict keys $repeater_nets] [dict keys $crossing]] {
+foreach name [dict keys $listed] {
   if {[[$block findNet $name] getWire] eq "NULL"} {
     puts "mend: $name has no wire"
     incr unrouted
