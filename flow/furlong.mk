@@ -176,23 +176,34 @@ $(TOP)/5_3_mend_5.odb: $(TOP)/stamps/mend_slew
 
 # Round 6 puts repeaters on the clock nets whose wires alone take their
 # loads over the clock slew limit at SS (mend_clock.tcl), and routes their
-# wires as round 5 does. Its detailed route runs on 10 threads: the whole top
-# in one router session took 37 GB at 14 threads for 11 nets and ran out of
-# the machine's 48 GB for 59.
-MEND_CLOCK_FILES := flow/furlong/mend_clock.tcl flow/furlong/mend_extract.tcl flow/furlong/clock_edits.tcl \
-  flow/furlong/clock_estimate.tcl
+# nets in the database itself as round 4 does. It runs with
+# TOP_MEND_CLOCK=1 and is not yet part of the default flow, whose last round
+# is round 5: its first routed result missed hold at FF by 2.0 ps
+# (runs/furlong_mend6.rst). Its detailed route runs on 10 threads, since the
+# whole top in one router session took 37 GB at 14 threads for 11 nets and
+# ran out of the machine's 48 GB for 59.
+MEND_CLOCK_FILES := flow/furlong/mend_clock.tcl flow/furlong/mend_extract.tcl flow/furlong/clock_edits.tcl
 MEND_CLOCK_THREADS ?= 10
+TOP_MEND_CLOCK ?= 0
 
 $(TOP)/stamps/mend_clock: $(TOP)/5_3_mend_5.odb $(MEND_CLOCK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp,$(MEND_CLOCK_THREADS))
 
-$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_clock
+$(TOP)/5_3_mend_6.odb: $(TOP)/stamps/mend_clock
 	@rm -f $(TOP)/5_3_mend_6* $(TOP)/reports/5_3_mend_6_*
 	$(call mend_extract,6,$(TOP)/5_3_mend_5.odb)
 	MEND_INPUT=$(TOP)/5_3_mend_5.odb $(TOP_VIEWS) THREADS=$(MEND_CLOCK_THREADS) $(TIMED) $(OPENROAD) -no_init \
 	  -no_splash -exit -threads $(MEND_CLOCK_THREADS) flow/furlong/mend_clock.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_6.log
-	@test -f $(TOP)/5_3_mend_6.odb
-	cp $(TOP)/5_3_mend_6.odb $@
+	@test -f $@
+
+# The mended database is the last round's, copied when its content changes
+TOP_MEND_LAST := $(if $(filter 1,$(TOP_MEND_CLOCK)),$(TOP)/5_3_mend_6.odb,$(TOP)/5_3_mend_5.odb)
+
+$(TOP)/stamps/mend_last: $(TOP_MEND_LAST) FORCE
+	$(call stamp)
+
+$(TOP)/5_3_mend.odb: $(TOP)/stamps/mend_last
+	cp $(TOP_MEND_LAST) $@
 
 # The mend runs unless TOP_MEND=0, which gives the finish the ECO's
 # database as before. Its round 4 cleared the 224 corner spacing violations

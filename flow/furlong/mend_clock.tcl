@@ -181,6 +181,28 @@ proc free_point {from to share} {
       }
     }
   }
+
+  # Off the paths: the free point nearest the ideal one, within 30 um, where
+  # the way through it is at most 40 um longer. An SRAM can fill both paths,
+  # and in a trial the branch left without its repeater came 30 ps early at
+  # FF against the two that had one, and three hold paths between them
+  # missed by up to 2.0 ps.
+  set ideal_x [expr {$x0 + $share * $dx}]
+  set ideal_y [expr {$y0 + $share * $dy}]
+  for {set radius 1} {$radius <= 30} {incr radius} {
+    for {set i -$radius} {$i <= $radius} {incr i} {
+      foreach {x y} [list \
+          [expr {$ideal_x + $i * $::dbu}] [expr {$ideal_y - $radius * $::dbu}] \
+          [expr {$ideal_x + $i * $::dbu}] [expr {$ideal_y + $radius * $::dbu}] \
+          [expr {$ideal_x - $radius * $::dbu}] [expr {$ideal_y + $i * $::dbu}] \
+          [expr {$ideal_x + $radius * $::dbu}] [expr {$ideal_y + $i * $::dbu}]] {
+        if {![free $x $y]} continue
+        set way [expr {[distance $from [list $x $y]] + [distance [list $x $y] $to]}]
+        if {$way - [um $total] > 40.0} continue
+        return [list $x $y [expr {[distance $from [list $x $y]] / $way}]]
+      }
+    }
+  }
   return ""
 }
 
