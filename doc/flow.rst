@@ -354,7 +354,8 @@ target                       result                          script
 ``make mend-top``            ``5_3_mend.odb``                ``mend.tcl``, ``mend_extract.tcl``, ``mend_route.tcl``,
                                                              ``mend_wires.tcl``, ``held_routing.py``,
                                                              ``mend_check.tcl``, ``mend_route_all.tcl``,
-                                                             ``mend_slew.tcl``
+                                                             ``mend_slew.tcl``; ``mend_clock.tcl`` with
+                                                             ``TOP_MEND_CLOCK=1``
 ``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
@@ -657,6 +658,24 @@ in round 4. On the seventh layout it routed 11 nets in 35 minutes on 14
 threads, and the pixel repeater nets came back onto M7
 (``runs/furlong_mend5.rst``). Two nets of the stream entry at the east
 strip, where M7 is taken too, went to M5 and M3.
+
+Round 6 (``mend_clock.tcl``) runs only with ``TOP_MEND_CLOCK=1`` until its
+result is signed off. After round 5 the top's clock tree still had 44 pins
+over the SDC's 60 ps at SS, every one on or behind eight upper nets of 120
+to 240 um on M6 and M7 whose BUFx16f drivers leave 24 to 49 ps and whose
+wires add the rest. On a fresh extraction, each group of loads over 56 ps
+that lies at least 40 um from its driver gets a repeater of the driver's
+size, on a free site of a row where its input wire and its longest output
+wire are about equally long; where an SRAM fills both rectilinear paths,
+the free site nearest that point is taken within 30 um. The nets whose
+wires on M1 to M3 cross a repeater lose their wires, and they and the
+repeaters' nets get a global route and are routed in the database as in
+round 4, on 10 threads. Hand-made corridor guides, as in round 5, left 19
+violations after three passes and the router then stopped with an
+exception, twice. The first routed version mended every pin of the
+finish's extraction but missed hold at FF by 2.0 ps, because the one
+branch that found no site for its repeater came 30 ps early against its
+siblings (``runs/furlong_mend6.rst``).
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on

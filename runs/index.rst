@@ -97,6 +97,10 @@ Records:
   sign-off of the top passes (SIGNOFF PASS, recorded in ``signoff.csv``);
   the project's own clock check of the top misses, with the picture
   ``furlong_mend5.png``.
+* ``furlong_mend6.rst``: trials of a sixth mend round (repeaters on the
+  long upper wires of the top's clock tree, only with
+  ``TOP_MEND_CLOCK=1``): the clock tree's slew met on the finish's own
+  extraction, hold at FF missed, not signed off.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

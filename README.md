@@ -39,8 +39,10 @@ for byte that of the earlier run at f5b0711), round 4 at commit 43e9f68
 (`runs/furlong_mend4.rst`), and round 5, the Vt ECO, the finish, the GDS
 and the views at commit 0f1e7fd, from the passing sign-off run on that
 result and the project's own checks (`runs/furlong_mend5.rst`). Later
-commits change documents and records, and one changed round 5, which its
-revert undid, so the flow files are those of 0f1e7fd. The global route stage has not
+commits change documents and records, one changed round 5, which its
+revert undid, and later ones add a round 6 that runs only with
+`TOP_MEND_CLOCK=1` (`runs/furlong_mend6.rst`), so the default flow's files
+are those of 0f1e7fd. The global route stage has not
 repeated exactly between runs of the same inputs, so a clean `make signoff`
 may not reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
@@ -107,6 +109,12 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   157.7 ps against the 50 ps goal, and 1 port register beyond 30 ps of the
   mean at SS (+32.3 ps), 3 at TT and 13 at FF. Sign-off's clock checks,
   which judge clock pin slew at TT and port registers within 50 ps, pass.
+  The slew is made in the wires of eight upper nets of 120 to 240 um. Mend
+  round 6 (`mend_clock.tcl`, only with `TOP_MEND_CLOCK=1`) puts repeaters
+  on them; its first routed result had no clock pin over 60 ps on the
+  finish's own extraction, but missed hold at FF by 2.0 ps on three scan
+  hops and put 22 port registers beyond 30 ps at SS, and was not signed
+  off (`runs/furlong_mend6.rst`).
 - 48 output ports of the pixel bus see more than 300 ps of slew at SS
   into the SDC's 4 fF (up to 410.5 ps at `pixel_out_data[16]`, before the
   Vt ECO); no check judges a port's slew, and the mend's round 5 takes
@@ -129,6 +137,11 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   nearer 28,000 but breaks the 4,200-cycle matching goal, so two are kept
   (`runs/synthesis_cell_counts.rst`). The larger tile makes the die
   490 x 576 um and leaves the top's band below 52%.
+- `mend_clock.tcl` repeats the routing steps of `mend_route_all.tcl`
+  (global route of the unwired nets, guides kept for the listed nets only,
+  non-default rules off) and the wire check of `mend_slew.tcl`. Sharing
+  them in one file would change the stamps of rounds 4 and 5 and rerun
+  them (about 80 minutes).
 - Synthesis merges the sixteen per-tile reset registers into one.
 - Four of 30 and four of 20 mutants survive at each level;
   `runs/mutants.rst` gives a reading of each, which no proof has confirmed.
