@@ -7,9 +7,11 @@ over the SDC's 60 ps at SS. Round 6 (``flow/furlong/mend_clock.tcl``)
 puts repeaters on the long upper nets of the tree. It runs after round 5
 with ``TOP_MEND_CLOCK=1`` and is not part of the default flow yet, because
 its routed results have not been signed off. This record covers the runs of
-``make gds-top TOP_MEND_CLOCK=1`` from round 5's database, the Vt ECO and
-the finish on their results, and the clock check on the finish's own
-extraction. No whole sign-off run was made on them.
+round 6 from round 5's database (``make mend-top`` while the round was
+part of the flow, then ``make gds-top TOP_MEND_CLOCK=1``), the Vt ECO and
+the finish on their results, sign-off's timing group and the project's
+clock and flat timing checks on the last one. No whole sign-off run was
+made on them.
 
 The cause
 ---------
@@ -123,4 +125,73 @@ the second came 6 ps earlier (431.3 -> 424.9 ps). The round now takes the
 free point nearest the ideal one, within 30 um and at most 40 um longer,
 where an SRAM fills both paths.
 
-SECOND
+That version (commit 02f211e, ``make gds-top TOP_MEND_CLOCK=1``) placed 12
+repeaters. The one for ``clock_split_eco_2`` took a point off the paths
+and was legalized 18 um from it, beside the other repeater of its driver,
+so its output wire is 104 um long. The route of 139 nets (the repeaters'
+20 and 119 crossing nets) went 1,118, 43, 11 and 0 violations, and the
+round took 37 minutes, peak 19.8 GB. The Vt ECO found nothing to do::
+
+    vt before: setup 5.8 ps, hold 4.0 ps, 0 slew misses
+
+The clock check on the finish's database and SPEF, func mode:
+
+=======================  =====================  =====================  =====================
+item                     SS                     TT                     FF
+=======================  =====================  =====================  =====================
+pins over 60 ps          1 (66.1 ps)            1 (62.9 ps)            1 (61.9 ps)
+skew                     153.3 ps               99.3 ps                77.7 ps
+ports beyond 30 ps       21 (+33.8 ps)          0 (+27.9 ps)           0 (+28.4 ps)
+=======================  =====================  =====================  =====================
+
+The pin over 60 ps is ``clock_split_eco_2/A``, at the end of its
+repeater's 104 um wire. The descriptor SRAMs' clock pins still land 1.0 to
+26.2 ps after the registers around them at SS.
+
+Sign-off's timing group on that layout (``signoff run --only timing``,
+8 jobs, 24 minutes, ``build/s14_timing``) passes, 8 of 8 checks::
+
+    setup/func/SS | 0.005785 ns (at least 0), u_sequencer.state[0]$_SDFFE_PN0P_/QN to u_homography_output.homography_data[11]$_DFFE_PP_/D
+    hold/func/FF | 0.004029 ns (at least 0), u_descriptor_bank1_even.read_data[125]$_DFF_P_/QN to u_descriptor_bank1_even.read_data[127]$_DFF_P_/SI
+    slew/func/TT | 47.195 ps (at most 60), u_frame_loader.beat_data[269]$_DFF_P_/CLK; 0 of 6867 pins over
+    port_skew/func/SS/core_clk | 0.03379 ns (at most 0.05), u_pixel_pipe.stage1_data[369]$_DFF_P_/CLK at 0.6736, mean 0.6398; 0 of 1363 port registers over
+
+=========================  =========================  =========================
+figure                     signed off (round 5)       round 6, second version
+=========================  =========================  =========================
+setup, SS func             +2.6 ps                    +5.8 ps
+hold, FF                   +8.1 ps                    +4.0 ps
+port skew SS / TT / FF     32.3 / 41.2 / 46.5 ps      33.8 / 27.9 / 28.4 ps
+clock pin slew, TT         49.1 ps                    47.2 ps
+data slew, SS              294.3 ps                   294.3 ps
+=========================  =========================  =========================
+
+The project's clock check on the same run's parasitics
+(``make sta-clocks-furlong-func-SS ... STA_TOP_RUN=build/s14_timing``)
+gives the figures of the table above to the tenth of a picosecond.
+Flat timing across both levels (``make check-flat-timing
+STA_TOP_RUN=build/s14_timing``) meets setup and hold in both modes at SS
+and FF: setup +5.8 ps at SS in func mode, hold +4.0 ps at FF (+2.8 ps on
+the signed-off layout), and the tightest chain hop at FF is the stream hop
+from tile 2 to tile 3 at +12.0 ps.
+
+Back to the default
+-------------------
+
+``make gds-top views-top`` without ``TOP_MEND_CLOCK`` then copied round 5's
+database again and rebuilt the Vt ECO, the finish, the GDS and the views,
+and the Vt ECO read the signed-off run's figures again::
+
+    vt before: setup 1.6 ps, hold 8.1 ps, 0 slew misses
+
+Left open
+---------
+
+* The last pin over the limit, ``clock_split_eco_2/A``: the SRAM between
+  its driver and it leaves no row on the way, and its repeater stands
+  beside the driver.
+* 21 port registers beyond 30 ps of the mean at SS (1 on the signed-off
+  layout), and a register skew of 153.3 ps at SS against the 50 ps goal.
+* No whole sign-off run on round 6's result, so the default flow keeps
+  round 5's database.
+* The router's exception with hand-made guides was not reduced to a case.

@@ -34,6 +34,7 @@ top, seventh, one run     5d554f7    whole signoff 0         0         +8.9     
 top, mend trial           f5b0711    whole signoff 0         0         +0.4      +7.8      -      224 router   6,356
 top, mend with round 4    43e9f68    whole signoff 0         0         +2.6      +8.1      -      0            6,359
 top, mend with round 5    0f1e7fd    signoff PASS  0         0         +2.6      +8.1      -      0            6,359
+top, clock repeaters      02f211e    timing group  0         0         +5.8      +4.0      -      0 router     6,363
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,

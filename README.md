@@ -111,10 +111,13 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   which judge clock pin slew at TT and port registers within 50 ps, pass.
   The slew is made in the wires of eight upper nets of 120 to 240 um. Mend
   round 6 (`mend_clock.tcl`, only with `TOP_MEND_CLOCK=1`) puts repeaters
-  on them; its first routed result had no clock pin over 60 ps on the
-  finish's own extraction, but missed hold at FF by 2.0 ps on three scan
-  hops and put 22 port registers beyond 30 ps at SS, and was not signed
-  off (`runs/furlong_mend6.rst`).
+  on them. Its second routed result (commit 02f211e) passes sign-off's
+  timing group (setup +5.8 ps, hold +4.0 ps, port skew 33.8 / 27.9 /
+  28.4 ps at SS / TT / FF) and flat timing, and leaves one clock pin over
+  60 ps (66.1 ps at SS at `clock_split_eco_2/A`), a register skew of
+  153.3 ps at SS and 21 port registers beyond 30 ps at SS. It has had no
+  whole sign-off run, so the default flow still ends with round 5
+  (`runs/furlong_mend6.rst`).
 - 48 output ports of the pixel bus see more than 300 ps of slew at SS
   into the SDC's 4 fF (up to 410.5 ps at `pixel_out_data[16]`, before the
   Vt ECO); no check judges a port's slew, and the mend's round 5 takes
