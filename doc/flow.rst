@@ -675,7 +675,9 @@ violations after three passes and the router then stopped with an
 exception, twice. The first routed version mended every pin of the
 finish's extraction but missed hold at FF by 2.0 ps, because the one
 branch that found no site for its repeater came 30 ps early against its
-siblings (``runs/furlong_mend6.rst``).
+siblings. The second, with that repeater off the paths, passes sign-off's
+timing group (setup +5.8 ps, hold +4.0 ps) and leaves one pin over 60 ps,
+66.1 ps at SS (``runs/furlong_mend6.rst``).
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on
