@@ -335,14 +335,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
 # Every port input has a hold budget of 0 ps at the mean arrival, against
-# about 45 ps of derate on the tree at FF, so the port registers need many
-# hold buffers.
-# The first routed layout missed hold at FF by up to 28.7 ps on 242
-# endpoints: 182 descriptor port registers, and the stream source behind the
-# descriptor read registers, whose clocks routing made later than estimated.
-# Those registers get 20 ps more hold margin, through the hold uncertainty
-# of their clock pins during the repair. A 30 ps margin everywhere took
-# 13,782 buffers.
+# about 45 ps of derate on the tree at FF. The port input registers, the
+# stream source and the descriptor read registers, whose clocks routing makes
+# later than estimated, get 20 ps more hold margin than the rest during the
+# repair. A pin's own uncertainty replaces the clock's 8 ps, so their clock
+# pins get 28 ps. A 30 ps margin on every register took 13,782 buffers.
 set late_registers [get_cells -of_objects [get_fanout -from [get_ports {desc_* homography_ready pixel_in_*}] \
   -endpoints_only -flat]]
 foreach pattern {u_stream_source.* u_descriptor_bank*.read_data*} {
@@ -357,7 +354,9 @@ foreach cell $late_registers {
   }
 }
 puts "hold repair: [llength $late_clock_pins] registers with 20 ps more margin"
-set_clock_uncertainty -hold 0.028 $late_clock_pins
+set_clock_uncertainty -hold 28 $late_clock_pins
+report_checks -path_delay min -to $late_registers -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/4_cts_late_hold.rpt
 set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before}]
