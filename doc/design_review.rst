@@ -239,9 +239,10 @@ Second review
      - A first or empty frame during another frame's RANSAC had no result
        slot and could overtake or overwrite the earlier result.
      - serious
-     - Frames are processed in input order; a frame without matching gives
-       its result only after the frame before it has handed over its own,
-       and only then swaps banks. The status word carries the frame number.
+     - Frames are processed in input order. A frame without matching is
+       taken only after the frame before it has handed over its result; it
+       swaps banks two cycles after it is taken and presents its first result
+       word one cycle later. The status word carries the frame number.
      - ``test=streams`` and ``test=sizes`` check every frame number.
    * - S4
      - After an empty frame the next frame's passes had no reference word

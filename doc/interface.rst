@@ -98,8 +98,9 @@ An access is a four-phase handshake on ``cfg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
 until ``reg_ack`` is high. ``reg_rdata`` is valid while ``reg_ack`` is high.
 The host then lowers ``reg_req``, and ``reg_ack`` falls. A new request may
-start once ``reg_ack`` is low. An access takes about ten ``cfg_clk``
-cycles, because request and acknowledge each cross two synchronizers.
+start once ``reg_ack`` is low. Outside resets, ``reg_ack`` rises within five
+``cfg_clk`` cycles after ``reg_req`` rises, and falls at the first ``cfg_clk``
+edge that samples ``reg_req`` low.
 
 Registers live on ``core_clk``. Addresses are byte addresses, and only the
 addresses below exist; an unaligned address such as 0x005 is not one of
@@ -119,14 +120,26 @@ address  name          type  reset       fields
 =======  ============  ====  ==========  ===============================================
 
 CONFIG, THRESHOLD and SEED are read when a frame is taken for processing, so
-a write takes effect from the next frame taken. A write that meets that
-cycle either applies to the frame or to the one after it; the order is free.
-STATUS counts results handed to homography-out (their tenth word accepted),
-holds the code of the last one, and shows busy while a frame is loaded or in
-process. MATCH_CYCLES counts from the first stream word of a forward
-direction to the last result written, and ROUND_CYCLES from the first sample
-word of a round to that of the next round of the same frame. A read that
-meets an update returns the value before or after it.
+a write takes effect from the next frame taken. A frame is taken at the
+later of the second ``core_clk`` edge after its last beat and the first edge
+after the previous result's tenth word is accepted, and not before the 15
+settling cycles that follow a core reset. A write lands at a ``core_clk``
+edge between the rise of ``reg_req`` and the rise of ``reg_ack``. A write
+that lands at the edge where a frame is taken either applies to the frame or
+to the one after it; the order is free.
+
+STATUS counts results handed to homography-out (their tenth word accepted)
+and holds the code of the last one. Its busy bit is 1 from a frame's first
+beat until its result's tenth word is accepted.
+
+MATCH_CYCLES counts from the first stream word of a forward direction to the
+last result written. For ``P`` passes it reads ``256 x P`` plus 54 to 59
+(310 for one pass, 4,155 for sixteen). ROUND_CYCLES counts from the first
+sample word of a round to that of the next round of the same frame. For
+``c`` correspondences it reads ``4c + 336`` plus the cycles of the draws
+that the sampler discards (2,384 at ``c`` = 512). A frame of one round
+leaves it unchanged. A read that meets an update returns the value before or
+after it.
 
 Resets
 ------
@@ -142,14 +155,15 @@ of its clock. Counting the clock's rising edges after the pin falls:
 
 The minimum lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4
 ``cfg_clk`` cycles for ``cfg_rst_n``. What a reset of one domain alone does
-is specified in ``plan.rst`` (Clocking and reset). A register access that is
-in progress when the core domain enters reset, and whose acknowledge the
-``cfg_clk`` side has not yet seen, is repeated after the reset ends, against
-the reset values, so its read data is the reset value and its write lands on
-a freshly reset register. One whose acknowledge was already seen counts as
-done before the reset, which then clears its write. After a core reset the
-core side answers no request for 15 cycles, so that a stale acknowledge
-cannot meet new read data. The pixel bus has no reset.
+is specified in ``plan.rst`` (Clocking and reset). A register access whose
+``reg_ack`` rises before the core domain enters reset counts as done before
+the reset: its read data is from before the reset, and the reset clears its
+write. One whose ``reg_ack`` rises within three ``cfg_clk`` edges after that
+may count either way. A later ``reg_ack`` belongs to the repeated access,
+which is made after the reset ends against the reset values, so its read
+data is the reset value and its write lands on a freshly reset register.
+After a core reset the core side answers no request for 15 cycles, so that a
+stale acknowledge cannot meet new read data. The pixel bus has no reset.
 
 Pixel bus
 ---------

@@ -63,8 +63,10 @@ every hypothesis degenerate               status DEGENERATE after RANSAC
 otherwise                                 status ESTIMATE, best hypothesis
 ========================================  ========================================
 
-A frame without matching gives its result at once and then swaps the bank
-roles, so that it becomes the previous frame of the next one. A frame with
+A frame without matching swaps the bank roles, so that it becomes the
+previous frame of the next one. The swap and the rise of ``desc_ready`` come
+two cycles after the frame is taken, and its first result word is presented
+one cycle later. A frame with
 matching runs both match directions and builds the correspondence list. The
 bank roles swap in the cycle the list is complete, and ``desc_ready`` rises
 in the same cycle, so the next frame loads while this frame's RANSAC rounds
@@ -169,8 +171,8 @@ x^32 + x^22 + x^2 + x + 1::
 
     next = (state >> 1) ^ (state[0] ? 32'h8020_0003 : 0)
 
-It is loaded with the seed register (0 counts as 1) when the frame's RANSAC
-starts. Samples are drawn for round 0 tile 0, round 0 tile 1, and so on. A
+It is loaded with the frame's SEED, read when the frame was taken (0 counts
+as 1), when the frame's RANSAC starts. Samples are drawn for round 0 tile 0, round 0 tile 1, and so on. A
 draw steps the LFSR once and takes the candidate
 ``(next[15:0] x c) >> 16``. A candidate equal to an index already drawn for
 the same sample is discarded, and the draw is repeated, until the sample
@@ -340,13 +342,14 @@ an opened clock gate. The configuration reset must be held for at least 4
   result not yet handed over are dropped, both bank counts return to zero,
   the registers return to their defaults and the frame number to 0.
   ``desc_ready`` and ``homography_valid`` are low while the block is in
-  reset. A register access that meets a core reset is completed after the
-  reset ends, against the reset values. The pixel pipe has no reset and
-  keeps moving.
+  reset. A register access that meets a core reset is either done before it
+  or repeated after it (``interface.rst``, Resets). The pixel pipe has no
+  reset and keeps moving.
 * Configuration reset: the bridge's ``cfg_clk`` side returns to idle, and
   ``reg_ack`` is low. An access in progress is abandoned. Its write may or
-  may not have taken effect, and software should repeat it. Frame
-  processing is not affected.
+  may not have taken effect, and lands, if at all, before the reset ends.
+  Software should repeat it. A request held through the reset is served
+  after it as a new access. Frame processing is not affected.
 
 The register bridge passes each access into ``core_clk`` by a four-phase
 request and acknowledge through two-flop synchronizers. Address, write data
