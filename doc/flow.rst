@@ -448,15 +448,15 @@ the flops.
 
 Then the functional SDC is read again, so that the port budgets count from
 the registers' mean arrival, and setup and hold are repaired at both corners
-(15 ps of hold margin) before detailed placement. The first routed top
-missed hold at FF by up to 28.7 ps on 242 endpoints, 182 of them descriptor
-port registers and most others in the stream source behind the descriptor
-read registers, whose clocks came out later after routing than estimated.
-Those registers (the port input registers, the stream source and the read
-registers) get 20 ps more hold uncertainty while hold is repaired. A 30 ps
-margin everywhere took 13,782 hold buffers, three times as many. Every port input has a hold
-budget of 0 ps at the mean, against about 45 ps of derate on a 450 ps tree
-at FF, so most of the hold buffers sit on the port inputs.
+(15 ps of hold margin) before detailed placement. The port input registers,
+the stream source and the descriptor read registers, whose clocks come out
+later after routing than estimated, get 28 ps of hold uncertainty on their
+clock pins while hold is repaired, which replaces the clock's 8 ps and so
+gives them 20 ps more margin than the rest. ``reports/4_cts_late_hold.rpt``
+shows their worst hold path with that uncertainty. A 30 ps margin everywhere
+took 13,782 hold buffers. Every port input has a hold budget of 0 ps at the
+mean, against about 45 ps of derate on a 450 ps tree at FF, so most of the
+hold buffers sit on the port inputs.
 
 Global route
 ~~~~~~~~~~~~

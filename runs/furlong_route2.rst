@@ -25,8 +25,12 @@ What changed
   the tiles with them (PDN-0179).
 * The clock tree moves each leaf buffer to the middle of its flops, and the
   port input registers, the stream source and the descriptor read registers
-  get 20 ps more hold margin during repair. A 30 ps margin everywhere was
-  tried first and took 13,782 hold buffers, so it was dropped. A trial that
+  were meant to get 20 ps more hold margin during repair. The stage set
+  their clock pins' hold uncertainty to 0.028, which is 0.028 ps in this
+  flow's units, so in this run and every later one up to commit 828ae7c
+  they got about 8 ps less margin than the rest, not 20 ps more. A 30 ps
+  margin everywhere was tried first and took 13,782 hold buffers, so it was
+  dropped. A trial that
   placed each SRAM's clock buffer beside the tree net it taps, instead of at
   the SRAM, gave 112 ps of slew at the SRAM clock pin and was dropped too.
 * The scan stitch removes the RTL's tie buffers on ``scan_out[64..67]``.

@@ -340,11 +340,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # later than estimated, get 20 ps more hold margin than the rest during the
 # repair. A pin's own uncertainty replaces the clock's 8 ps, so their clock
 # pins get 28 ps. A 30 ps margin on every register took 13,782 buffers.
-set late_registers [get_cells -of_objects [get_fanout -from [get_ports {desc_* homography_ready pixel_in_*}] \
-  -endpoints_only -flat]]
-foreach pattern {u_stream_source.* u_descriptor_bank*.read_data*} {
-  set late_registers [concat $late_registers [get_cells $pattern]]
-}
+set late_registers [late_registers]
 set late_clock_pins {}
 foreach cell $late_registers {
   foreach pin [get_pins -of_objects $cell] {
@@ -355,7 +351,7 @@ foreach cell $late_registers {
 }
 puts "hold repair: [llength $late_clock_pins] registers with 20 ps more margin"
 set_clock_uncertainty -hold 28 $late_clock_pins
-report_checks -path_delay min -to $late_registers -format full_clock_expanded -digits 1 \
+report_checks -path_delay min -corner fast -to $late_registers -format full_clock_expanded -digits 1 \
   > $build_dir/reports/4_cts_late_hold.rpt
 set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25

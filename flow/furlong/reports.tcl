@@ -1,5 +1,16 @@
 # furlong stage reports: timing at both corners, clock tree, electrical rules
 
+# Registers with the least hold room: the port input registers, the stream
+# source and the descriptor read registers
+proc late_registers {} {
+  set cells [get_cells -of_objects [get_fanout -from [get_ports {desc_* homography_ready pixel_in_*}] \
+    -endpoints_only -flat]]
+  foreach pattern {u_stream_source.* u_descriptor_bank*.read_data*} {
+    set cells [concat $cells [get_cells $pattern]]
+  }
+  return $cells
+}
+
 proc stage_reports {stage} {
   global build_dir
   file mkdir $build_dir/reports
@@ -9,6 +20,10 @@ proc stage_reports {stage} {
     > ${report}_setup_ss.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > ${report}_hold_ff.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report}_drv.rpt
+  set late [late_registers]
+  report_checks -path_delay min -corner fast -to $late -digits 1 > ${report}_late_hold_ff.rpt
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $late -group_path_count 1] 0]
+  puts [format "late registers: %d, worst hold %.1f ps at FF" [llength $late] [get_property $path slack]]
 
   # Clock arrival at the registers, the tiles and the SRAMs
   set file [open ${report}_clock.rpt w]
