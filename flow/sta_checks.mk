@@ -55,8 +55,8 @@ $(STA_OUT)/furlong.v $(STA_OUT)/furlong.spef &: FORCE
 	NETLIST_DB=$(STA_TOP_PLACED) NETLIST_OUT=$(STA_OUT)/furlong.v NETLIST_SPEF=$(STA_OUT)/furlong.spef \
 	  STA_LIBERTY=$(STA_CHECKS)/liberty $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl > $(STA_OUT)/furlong.log 2>&1
 
-# Flat timing, one mode and corner a session: setup and hold at SS and FF
-FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+# Flat timing, one mode and corner a session: setup and hold at SS, TT and FF
+FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 check-flat-timing: $(addprefix sta-flat-,$(FLAT_SESSIONS))
 

@@ -30,8 +30,8 @@ set sdc [setting FLAT_SDC constraints/furlong_$mode.sdc]
 set reports [setting FLAT_REPORTS build/sta_checks/flat]
 set liberty [setting STA_LIBERTY build/sta_checks/liberty]
 
-if {$mode ni {func shift} || $corner ni {SS FF}} {
-  quit 2 "FLAT_MODE must be func or shift and FLAT_CORNER SS or FF, not $mode and $corner"
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
+  quit 2 "FLAT_MODE must be func or shift and FLAT_CORNER SS, TT or FF, not $mode and $corner"
 }
 foreach path [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc] {
   if {$path ne "none" && ![file readable $path]} {
@@ -291,6 +291,34 @@ foreach key $ordered {
   result [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}] hop $line
 }
 close $stream
+
+# SRAM paths
+# The SRAM views hold one typical condition, so these slacks are estimates at
+# every corner. They are part of the whole design's figures above.
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+if {[llength $srams] != 9} {
+  quit 2 "$top_netlist holds [llength $srams] SRAMs, not 9"
+}
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+file delete $stem.sram.rpt
+set sram_figures {}
+foreach {name options} [list "to SRAM inputs" [list -to $sram_inputs] "from SRAM outputs" [list -from $srams]] {
+  foreach side {max min} {
+    report_checks {*}$options -path_delay $side -format full_clock_expanded -digits 1 >> $stem.sram.rpt
+    set worst ""
+    foreach path [find_timing_paths {*}$options -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      quit 2 "no timed path $name ($side)"
+    }
+    lappend sram_figures [format "%s %s %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] $name $worst]
+  }
+}
+puts [format "%-5s %-8s %s" NOTE sram "[join $sram_figures {, }] (estimates: typical-only SRAM views)"]
 
 if {$failures} {
   quit 1 "$failures targets missed in $mode at $corner"
