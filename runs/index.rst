@@ -35,6 +35,9 @@ top, mend trial           f5b0711    whole signoff 0         0         +0.4     
 top, mend with round 4    43e9f68    whole signoff 0         0         +2.6      +8.1      -      0            6,359
 top, mend with round 5    0f1e7fd    signoff PASS  0         0         +2.6      +8.1      -      0            6,359
 top, clock repeaters      02f211e    timing group  0         0         +5.8      +4.0      -      0 router     6,363
+tile, clean rebuild       0b0f188    signoff PASS  0         0         +18.7     +6.3      0      0            7,178
+top, eighth layout        0b0f188    clock tree    -76.7     -592.6    -76.7     +0.5      -      -            6,163
+top, eighth layout        0b0f188    global route  -23.4     -23.4     -23.4     -85.8     215    -            6,130
 ========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
@@ -102,6 +105,10 @@ Records:
   long upper wires of the top's clock tree, only with
   ``TOP_MEND_CLOCK=1``): the clock tree's slew met on the finish's own
   extraction, hold at FF missed, not signed off.
+* ``furlong_route8.rst``: everything rebuilt from a clean build folder,
+  the tile to its passing sign-off and the top with 28 ps of hold
+  uncertainty on its late registers during the tree's hold repair (it had
+  been 0.028 ps).
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.

@@ -1,0 +1,104 @@
+Top, eighth layout: hold uncertainty of the late registers in ps
+===============================================================
+
+This run rebuilds everything from a clean build folder with the flow of
+commit 0b0f188: synthesis of both levels, the tile to its views and its
+whole sign-off, and the top from its floorplan onwards. The stages ran on
+the threads that the Makefile pins (8, the top's detailed route 14).
+
+Why
+---
+
+The clock tree stage (``cts.tcl``) is meant to give the port input
+registers, the stream source and the descriptor read registers 20 ps more
+hold margin than the rest while it repairs hold. It set the hold
+uncertainty of their clock pins to 0.028. Every time in the flow is in ps
+(the first Liberty file read has ``time_unit : "1ps"``, ``core_clk`` has
+``-period 1000``), so that was 0.028 ps, and a pin's own uncertainty
+replaces the clock's 8 ps. These registers got about 8 ps less margin than
+the rest in every top layout since the second. A two-flop case in ``sta``
+with the ASAP7 SS sequential Liberty, a clock uncertainty of 8 ps and a
+pin uncertainty on the capturing flop's clock pin, shows::
+
+    0.03    0.03   clock uncertainty        (pin uncertainty 0.028)
+   28.00   28.00   clock uncertainty        (pin uncertainty 28)
+
+No other time value in the flow scripts or SDCs of either level has the
+same slip.
+
+What changed
+------------
+
+* ``cts.tcl`` (828ae7c): 28 ps on the late registers' clock pins during the
+  hold repair, and ``reports/4_cts_late_hold.rpt``, their worst hold path
+  at FF with that uncertainty, before the repair.
+* ``reports.tcl`` (0b0f188): the selection of these registers
+  (``late_registers``), and in every stage report their worst hold path at
+  FF (``STAGE_late_hold_ff.rpt``) and its slack in the log.
+* ``check_flat_timing.tcl`` (8a3534b): sessions at TT as well, and the
+  worst setup and hold slack of the SRAM paths apart, marked as estimates.
+
+Tile
+----
+
+The tile came out of the clean build with the figures of its signed-off
+layout at every stage: 47,208 cells synthesized, +14.8 / +8.8 ps after the
+tree, +5.7 / +8.1 ps at global route, +18.7 ps setup and +6.3 ps hold after
+the finish, 7,228 um2 with taps. Its detailed route took 65.8 minutes on
+this machine (38 on the one that made the signed-off layout). The whole
+``signoff run`` of the tile (``build/signoff_tile``, 6 jobs, 41 minutes)::
+
+    SIGNOFF PASS furlong_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Top
+---
+
+Synthesis gave 25,851 cells. Placement ended at +85.2 ps setup and
++14.1 ps hold on its estimate.
+
+The clock tree stage gave 2,624 clock pins the 28 ps. Its report of their
+worst hold path at FF before the repair::
+
+    Startpoint: desc_data[253] (input port clocked by core_clk)
+    Endpoint: u_frame_loader.beat_data[253]$_DFF_P_
+    Corner: fast
+      28.0  580.1   clock uncertainty
+       7.8  587.9   library hold time
+           -153.0   slack (VIOLATED)
+
+The clock of that register passes ``clkbuf_leaf_137_core_clk``, 170.2 ps at
+FF on the placement estimate: the leaf nets at the band's east end are long
+until the global route stage splits them (``clknet_leaf_137`` in both of
+its rounds). The hold repair found 4,454 endpoints (worst -176.6 ps) and
+put in 12,363 hold buffers (8,234 on the seventh layout with 0.028 ps).
+After the repair and legalization the stage read -76.7 ps setup, on
+descriptor inputs behind up to 17 hold buffers, and +0.5 ps hold at FF,
+which is also the late registers' worst.
+
+The global route stage made 40 and 14 clock edits, removed 412 and 217
+buffers in its two setup repairs, and ended with 215 overflow (190 of it
+on M6), -23.4 ps setup on one endpoint and -85.8 ps hold at FF, from
+``u_result_collector.in_data[0][39]`` into the stream source. The register
+tree's skew on the global routes is 255.3 ps at SS (mean 700.8 ps) and
+179.1 ps at FF. Hold is left to the ECO on the extracted layout, as in
+every layout before.
+
+======================  ====================  ====================
+stage                   seventh layout        eighth layout
+======================  ====================  ====================
+hold buffers, tree      8,234                 12,363
+tree, setup / hold      -75.0 / -25.5 ps      -76.7 / +0.5 ps
+global route overflow   0                     215
+global route, setup     -20.1 ps              -23.4 ps
+global route, hold      -55.2 ps              -85.8 ps
+cell area, global route                       6,129.7 um2
+======================  ====================  ====================
+
+The seventh layout's figures are those of ``furlong_route7.rst``. The cell
+area is that of the standard cells without taps and fill, read from
+``5_1_grt.odb``.
+
+Not run
+-------
+
+The rest of this layout is reported below as far as it got.

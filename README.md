@@ -20,15 +20,32 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Both levels are signed off by `signoff`. The tile's whole `signoff run`
-gives SIGNOFF PASS on the routed tile, again on the RTL of commit b16edd7
-(`runs/furlong_tile_signoff.rst`). The top's whole `signoff run` gives
-SIGNOFF PASS on its seventh layout with the mend stage that makes the last
-edits on the routed top (five rounds, part of the default flow), and its
-figures are recorded in `runs/signoff.csv` (`runs/furlong_mend5.rst`).
-The project's own clock check of the top still misses (below), so the
-issue's targets are not all met. The RTL is frozen (`runs/rtl_freeze.rst`); one later change moved only the
-tile's assertions.
+The tile is signed off by `signoff`. Its whole `signoff run` gives SIGNOFF
+PASS on the routed tile, on the RTL of commit b16edd7
+(`runs/furlong_tile_signoff.rst`), and again on the same layout rebuilt
+from a clean build folder at commit 0b0f188 (`runs/furlong_route8.rst`).
+
+The top is not signed off with the current flow. Its last whole `signoff
+run`, SIGNOFF PASS, is of its seventh layout, made with the flow of commit
+0f1e7fd (`runs/furlong_mend5.rst`, recorded in `runs/signoff.csv`). In
+that flow the clock tree stage gave the port input registers, the stream
+source and the descriptor read registers 0.028 ps of hold uncertainty
+during its hold repair where 28 ps was meant, so these registers got less
+hold margin than the rest, and only the later ECO, mend and Vt ECO rounds
+brought their hold to the figures below. Since commit 828ae7c the stage
+applies 28 ps. The top rebuilt with it, its eighth layout, has been taken
+through its global route and has had no sign-off run (`runs/furlong_route8.rst`). The
+project's own clock check of the top also misses (below). The RTL is
+frozen (`runs/rtl_freeze.rst`); one later change moved only the tile's
+assertions.
+
+The SRAM macros' Liberty views hold one typical condition (0.7 V, 25 C),
+which the flow and sign-off read at every corner with a 10% derate. Every
+timing figure of the top that includes a path starting or ending at one of
+the nine SRAMs is therefore an estimate, and so are the top's hand-off
+Liberty views. The top's figures in the table below mark this. The worst
+slack of the SRAM paths alone has not yet been read from a sign-off run;
+`make check-flat-timing` prints it for each mode and corner.
 
 The tile's figures come from its passing sign-off run on the RTL of commit
 b16edd7, whose layout is that of commit 5d817a6. The top's routed figures
@@ -39,12 +56,12 @@ for byte that of the earlier run at f5b0711), round 4 at commit 43e9f68
 (`runs/furlong_mend4.rst`), and round 5, the Vt ECO, the finish, the GDS
 and the views at commit 0f1e7fd, from the passing sign-off run on that
 result and the project's own checks (`runs/furlong_mend5.rst`). Later
-commits change documents and records, one changed round 5, which its
-revert undid, and later ones add a round 6 that runs only with
-`TOP_MEND_CLOCK=1` (`runs/furlong_mend6.rst`), so the default flow's files
-are those of 0f1e7fd. The global route stage has not
-repeated exactly between runs of the same inputs, so a clean `make signoff`
-may not reproduce these figures exactly.
+commits change documents and records, add a round 6 that runs only with
+`TOP_MEND_CLOCK=1` (`runs/furlong_mend6.rst`), and from 828ae7c on change
+the clock tree stage and the stage reports, so these figures belong to the
+flow files of 0f1e7fd and not to the current flow. The global route stage
+has not repeated exactly between runs of the same inputs, so a clean
+`make signoff` may not reproduce these figures exactly.
 Bench figures come from the tile's sign-off run, which runs the whole bench.
 
 | target | specification | measured | run |
@@ -52,8 +69,8 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | core_clk at SS, tile | 1.0 GHz, WNS >= 0 | +18.7 ps, routed and extracted | tile sign-off, b16edd7 |
 | hold, tile at FF | >= 0 | +6.3 ps, routed and extracted | tile sign-off, b16edd7 |
 | scan shift, tile | 100 MHz | setup +4.8 ns, hold +6.3 ps | tile sign-off, b16edd7 |
-| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +2.6 ps in func mode, +646.3 ps in shift mode, routed and extracted; met at TT and FF too | top sign-off, mend round 5, 0f1e7fd |
-| hold, top at FF | >= 0 | +8.1 ps in both modes; +13.0 ps at TT, +16.6 ps at SS | top sign-off, mend round 5, 0f1e7fd |
+| core_clk at SS, top | 1.0 GHz, WNS >= 0 | +2.6 ps in func mode, +646.3 ps in shift mode, routed and extracted; met at TT and FF too; an estimate, since the SRAM paths are timed with typical-only SRAM views | top sign-off, mend round 5, 0f1e7fd |
+| hold, top at FF | >= 0 | +8.1 ps in both modes; +13.0 ps at TT, +16.6 ps at SS; an estimate, since the SRAM paths are timed with typical-only SRAM views | top sign-off, mend round 5, 0f1e7fd |
 | match_cycles | <= 4,200 | 4,155 | tile sign-off bench, b16edd7 |
 | round_cycles (512 correspondences) | <= 2,400 | 2,384 | tile sign-off bench, b16edd7 |
 | results bit-exact against the model | every word | every bench run passes, and the top's gate-level runs from four start states | tile sign-off bench; top gatesim, mend round 5, 0f1e7fd |
@@ -91,17 +108,28 @@ model and its cases; the whole RTL at full size with `QUERY_LANES` = 2, now
 frozen; the self-checking bench; constraints of both levels in both modes;
 every flow stage of both levels from synthesis to GDS and views; the tile's
 sign-off; the floorplan check and the placement checks of CI, each seen to
-fail on a bad input. CI runs coverage at both levels. The top's whole sign-off passes, with its
-record row: lock, design, size, structure, bench, coverage, mutants, equiv,
-rtl, gatesim, crossings, placement, macros, grid, routing, power, ir, drc
-(on the windows that it samples), lvs, corners, parasitics, slack, clocks,
-electrical, sdc, constrained, exceptions, levels and goals. Scan shift through all 68 chains, the pixel bus and the four-state
-reset check pass on the top's final netlist, and flat timing across both
-levels (each level's final netlist and SPEF) meets setup and hold in func
-and shift mode at SS and FF, every one of the 32 hops between tiles
-included (design review B4).
+fail on a bad input. CI runs coverage at both levels. On the seventh
+layout (flow of 0f1e7fd) the top's whole sign-off passed, with its record
+row: lock, design, size, structure, bench, coverage, mutants, equiv, rtl,
+gatesim, crossings, placement, macros, grid, routing, power, ir, drc (on
+the windows that it samples), lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, levels and goals; scan shift
+through all 68 chains, the pixel bus and the four-state reset check passed
+on its final netlist, and flat timing across both levels (each level's
+final netlist and SPEF) met setup and hold in func and shift mode at SS and
+FF, every one of the 32 hops between tiles included (design review B4).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
+
+- The top's eighth layout, the first with 28 ps of hold uncertainty on the
+  late registers during the tree's hold repair, has been taken
+  through its global route; the rest of its flow, its whole sign-off and the project's
+  own checks on it have not run (`runs/furlong_route8.rst`). Until they
+  pass, the top is not signed off with the current flow. Whether the ECO
+  and mend rounds of the seventh layout are all needed on it is not known
+  yet.
+- The worst setup and hold slack of the SRAM paths alone, at SS, TT and FF,
+  has not been read from a sign-off run of the top.
 
 - The project's own clock check of the top misses: 44 clock tree pins over
   60 ps at SS (worst 125.0 ps at the input of `clock_split_eco_2`, a
