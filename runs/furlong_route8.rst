@@ -98,7 +98,44 @@ The seventh layout's figures are those of ``furlong_route7.rst``. The cell
 area is that of the standard cells without taps and fill, read from
 ``5_1_grt.odb``.
 
+The detailed route (14 threads) took 101.0 minutes, peak 17.9 GB, and
+left 25 violations after 20 passes (158 on the seventh layout, in 56.3
+minutes on the machine of that run)::
+
+    Viol/Layer          M2     M3     M4     M5     M6     V6
+    CutSpcTbl            0      0      0      0      0      1
+    EOL                  0      0      0      0      1      0
+    Metal Spacing        3      0      2      0      4      0
+    Short                1      1      5      3      4      0
+
+======================  ====================  ====================
+detailed route          seventh layout        eighth layout
+======================  ====================  ====================
+violations after 20     158                   25
+wire length                                   1,154,879 um
+vias                                          503,474
+======================  ====================  ====================
+
+The ECO (``eco.tcl``) started on the routed database. Its extraction read
+-77.1 ps setup at SS, on one endpoint, and -86.7 ps hold at FF, the late
+registers' worst (the seventh layout: -19.3 and -67.9 ps). The setup path
+runs from ``u_stream_source.data_word[0]`` through a fanout tree of 79
+loads and an OA21x2 that drives 41.3 fF at 277.2 ps of slew, which the
+ECO's slew and setup repair is there to mend. The register tree read a mean
+of 657.9 ps at SS with 269.8 ps of skew (187.7 ps at FF). The ECO's first
+round split five clock nets and upsized three buffers::
+
+    late registers: 2625, worst hold -86.7 ps at FF
+    worst slack max -77.1
+    worst slack min -86.7
+    clock edits: 8
+
 Not run
 -------
 
-The rest of this layout is reported below as far as it got.
+The ECO was stopped with the session, before its repair ended. The mend
+rounds, the Vt ECO, the finish, the GDS and the views, the top's whole
+sign-off and the project's own checks have not run on this layout, so its
+hold at FF after routing, its SRAM paths' slack and its sign-off verdict
+are not known. The hold buffer count of the tree stage (12,363) and the
+28 ps line of ``4_cts_late_hold.rpt`` above are the stage's own.

@@ -34,10 +34,10 @@ during its hold repair where 28 ps was meant, so these registers got less
 hold margin than the rest, and only the later ECO, mend and Vt ECO rounds
 brought their hold to the figures below. Since commit 828ae7c the stage
 applies 28 ps. The top rebuilt with it, its eighth layout, has been taken
-through its global route and has had no sign-off run (`runs/furlong_route8.rst`). The
-project's own clock check of the top also misses (below). The RTL is
-frozen (`runs/rtl_freeze.rst`); one later change moved only the tile's
-assertions.
+through its detailed route (25 router violations left for the ECO) and has
+had no sign-off run (`runs/furlong_route8.rst`). The project's own clock
+check of the top also misses (below). The RTL is frozen
+(`runs/rtl_freeze.rst`); one later change moved only the tile's assertions.
 
 The SRAM macros' Liberty views hold one typical condition (0.7 V, 25 C),
 which the flow and sign-off read at every corner with a 10% derate. Every
@@ -122,12 +122,13 @@ FF, every one of the 32 hops between tiles included (design review B4).
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
 - The top's eighth layout, the first with 28 ps of hold uncertainty on the
-  late registers during the tree's hold repair, has been taken
-  through its global route; the rest of its flow, its whole sign-off and the project's
-  own checks on it have not run (`runs/furlong_route8.rst`). Until they
-  pass, the top is not signed off with the current flow. Whether the ECO
-  and mend rounds of the seventh layout are all needed on it is not known
-  yet.
+  late registers during the tree's hold repair, has been taken through its
+  detailed route. Its ECO's extraction reads -77.1 ps setup and -86.7 ps
+  hold at FF before repair. The ECO, the mend rounds, the Vt ECO, the
+  finish, its whole sign-off and the project's own checks on it have not
+  run (`runs/furlong_route8.rst`). Until they pass, the top is not signed
+  off with the current flow. Whether the ECO and mend rounds of the
+  seventh layout are all needed on it is not known yet.
 - The worst setup and hold slack of the SRAM paths alone, at SS, TT and FF,
   has not been read from a sign-off run of the top.
 
