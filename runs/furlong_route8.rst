@@ -130,10 +130,20 @@ round split five clock nets and upsized three buffers::
     worst slack min -86.7
     clock edits: 8
 
+After its second round of clock edits it read -105.9 ps setup and
+-97.1 ps hold on the estimate. The first repair put in 329 slew buffers,
+resized 9 cells and put in 5,233 hold buffers (4,417 on the seventh
+layout); with 10,000 of the repair's nets estimated it read -5.1 ps setup
+and -13.8 ps hold, and the second repair put in 13 slew buffers and 103
+hold buffers and ended at +0.3 ps setup and +20.0 ps hold (late registers
++20.3 ps at FF), on the estimate. Its legalization, global and detailed
+route had not ended when the session stopped.
+
 Not run
 -------
 
-The ECO was stopped with the session, before its repair ended. The mend
+The ECO was stopped with the session, after its repair and before its
+detailed route ended. The mend
 rounds, the Vt ECO, the finish, the GDS and the views, the top's whole
 sign-off and the project's own checks have not run on this layout, so its
 hold at FF after routing, its SRAM paths' slack and its sign-off verdict
