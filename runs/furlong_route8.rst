@@ -136,14 +136,16 @@ resized 9 cells and put in 5,233 hold buffers (4,417 on the seventh
 layout); with 10,000 of the repair's nets estimated it read -5.1 ps setup
 and -13.8 ps hold, and the second repair put in 13 slew buffers and 103
 hold buffers and ended at +0.3 ps setup and +20.0 ps hold (late registers
-+20.3 ps at FF), on the estimate. Its legalization, global and detailed
-route had not ended when the session stopped.
++20.3 ps at FF), on the estimate. The ECO added 5,688 cells, legalized
+with a farthest move of 84.2 um, and its global route had 250 overflow.
+Its detailed route was stopped 33 minutes in, at 90% of its first pass
+with 10,744 violations, to give the machine to the CI rehearsal before
+the session ended.
 
 Not run
 -------
 
-The ECO was stopped with the session, after its repair and before its
-detailed route ended. The mend
+The ECO was stopped in its detailed route. The mend
 rounds, the Vt ECO, the finish, the GDS and the views, the top's whole
 sign-off and the project's own checks have not run on this layout, so its
 hold at FF after routing, its SRAM paths' slack and its sign-off verdict
