@@ -124,9 +124,10 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - The top's eighth layout, the first with 28 ps of hold uncertainty on the
   late registers during the tree's hold repair, has been taken through its
   detailed route. Its ECO's extraction reads -77.1 ps setup and -86.7 ps
-  hold at FF before repair. The ECO, the mend rounds, the Vt ECO, the
-  finish, its whole sign-off and the project's own checks on it have not
-  run (`runs/furlong_route8.rst`). Until they pass, the top is not signed
+  hold at FF before repair, and +0.3 and +20.0 ps on the estimate after
+  it; the ECO was stopped in its detailed route. The mend rounds, the Vt
+  ECO, the finish, its whole sign-off and the project's own checks on it
+  have not run (`runs/furlong_route8.rst`). Until they pass, the top is not signed
   off with the current flow. Whether the ECO and mend rounds of the
   seventh layout are all needed on it is not known yet.
 - The worst setup and hold slack of the SRAM paths alone, at SS, TT and FF,
