@@ -138,16 +138,102 @@ and -13.8 ps hold, and the second repair put in 13 slew buffers and 103
 hold buffers and ended at +0.3 ps setup and +20.0 ps hold (late registers
 +20.3 ps at FF), on the estimate. The ECO added 5,688 cells, legalized
 with a farthest move of 84.2 um, and its global route had 250 overflow.
-Its detailed route was stopped 33 minutes in, at 90% of its first pass
-with 10,744 violations, to give the machine to the CI rehearsal before
-the session ended.
+In the run that stopped, its detailed route was stopped 33 minutes in, at
+90% of its first pass. The ECO was then run again from the start, with the
+same flow files, by ``make gds-top views-top`` (the stages before it found
+their stamps unchanged). Every figure above came out the same. Its detailed
+route (14 threads) took 91.7 minutes, 16,688 violations after the first
+pass, 2,576 after the second, and left 9 after its last, all between a
+top net and a tile's edge (tiles 0, 4 and 12) or between two top nets::
+
+    Viol/Layer          M4     M5     M6
+    EOL                  0      0      2
+    Metal Spacing        1      0      2
+    Short                2      1      1
+
+The whole ECO took 112.3 minutes (peak 23.5 GB). check_antennas found no
+violation.
+
+Mend
+----
+
+The mend runs as in the seventh layout (``doc/flow.rst``): rounds 1 and 2
+extract the routed database, edit it and route only the nets that their
+edits touched, with every other wire held; round 3 routes the nets of
+round 2's router violations again; round 4 checks the whole database with
+the router's checker and routes the nets that it names; round 5 routes the
+data nets over 300 ps of slew again.
+
+Round 1 read the ECO's database on its own extraction::
+
+    late registers: 2625, worst hold -76.8 ps at FF
+    worst slack max -35.6
+    worst slack min -76.8
+
+so the ECO's whole new route moved hold at FF by about 97 ps from its
+estimate, most of it on the descriptor read registers
+(``u_descriptor_bank0_odd.read_data[174]``, -72.3 ps after the clock
+edits). It routed the 5 nets of the ECO's router violations again, gave 9
+clock drivers the next size, moved the ECO's four clock splits towards
+their drivers (``clock_split_eco_1`` from (460.2, 300.2) to (373.0,
+294.0) um), put in 39 slew buffers, resized 54 cells and put in 860 hold
+buffers, and ended at +0.6 ps setup and +5.0 ps hold on its estimate. 899
+cells were added and 1,771 nets were to be routed; with the held nets that
+cross the new cells, its router took 5,518 nets and left 16 violations
+after 105.2 minutes on 8 threads (24.8 minutes for 152 nets in the seventh
+layout's round 1, on the machine of that run).
+
+Round 2 read round 1's database on its own extraction::
+
+    late registers: 2625, worst hold -30.0 ps at FF
+    worst slack max -48.6
+    worst slack min -36.4
+
+and found the port registers' leaves spread from -68.7 ps
+(``clkbuf_leaf_198_core_clk``) to +70.1 ps (``clkbuf_leaf_195_core_clk``)
+from the mean at SS, which the round's port delay edits are there to mend.
+It ended at +2.1 ps setup and +5.1 ps hold on its estimate, with 117 cells
+added and 239 nets to route; its router took 1,854 nets and left 9
+violations after 87.2 minutes. Round 3 routed the 10 nets of those 9 again
+and left 5 after 55.8 minutes.
+
+Round 4 stopped with an error. The router's checker read 1,462 markers on
+round 3's database, 765 between two nets, and named 688 nets to route
+again; 72 data nets were over 290 ps of slew (9 split, 58 drivers
+upsized), and the round had 820 nets to route. In the third pass of its
+detailed route, after 12,805 and 584 violations in the first two, the
+router stopped::
+
+    [ERROR DRT-1231] Pin u_descriptor_bank0_odd.read_data\[41\]$_DFF_P_/SI does not have access point
+    Error: mend_route_all.tcl, 60 DRT-1231
+
+after 74.7 minutes, so ``5_3_mend_4.odb`` was not written. The round's
+own log also lists output ports of the pixel bus over 290 ps (up to
+359.7 ps at ``pixel_out_data[194]``), which it leaves, as before.
 
 Not run
 -------
 
-The ECO was stopped in its detailed route. The mend
-rounds, the Vt ECO, the finish, the GDS and the views, the top's whole
+Round 4 stopped on DRT-1231, above. Round 5, the Vt ECO, the finish, the GDS and the views, the top's whole
 sign-off and the project's own checks have not run on this layout, so its
 hold at FF after routing, its SRAM paths' slack and its sign-off verdict
 are not known. The hold buffer count of the tree stage (12,363) and the
 28 ps line of ``4_cts_late_hold.rpt`` above are the stage's own.
+
+Time on this machine
+--------------------
+
+======================  ============
+stage                   minutes
+======================  ============
+detailed route          101.0
+ECO                     112.3
+mend round 1            110.2
+mend round 2            92.2
+mend round 3            56.3
+mend round 4            83.6, stopped
+======================  ============
+
+From the ECO to the whole sign-off the top takes about nine hours here,
+more than a working session; each stage keeps its database, and the next
+run starts from the last one written.
