@@ -142,7 +142,9 @@ $(TOP)/5_3_mend_3.odb: $(TOP)/stamps/mend
 # the data nets over the slew limit at their middle, and routes the nets of
 # both in the database itself, with every other net's wires kept and
 # checked (mend_route_all.tcl), on ROUTE_THREADS like the other detailed
-# routes of the whole top.
+# routes of the whole top. Where the router stops with DRT-1231 on a held
+# net's pin, the script names that net in 5_3_mend_4_access.txt, and the
+# next of up to three attempts routes it too.
 MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl flow/furlong/mend_extract.tcl
 
 $(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
@@ -154,8 +156,14 @@ $(TOP)/5_3_mend_4.odb: $(TOP)/stamps/mend_check
 	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
 	  tee $(TOP)/logs/5_3_mend_4.log
 	@test -f $(TOP)/5_3_mend_4_placed.odb
-	$(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  flow/furlong/mend_route_all.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_4_route.log
+	@for attempt in 1 2 3; do \
+	  log=$(TOP)/logs/5_3_mend_4_route$$(test $$attempt = 1 || echo _$$attempt).log; \
+	  echo "mend round 4: detailed route, attempt $$attempt, log $$log"; \
+	  $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    flow/furlong/mend_route_all.tcl 2>&1 | tee $$log; \
+	  test -f $@ && break; \
+	  test -f $(TOP)/5_3_mend_4_access.txt && test $$(wc -l < $(TOP)/5_3_mend_4_access.txt) -eq $$attempt || break; \
+	done
 	@test -f $@
 
 # Round 5 routes the data nets that are over 300 ps of slew on round 4's

@@ -9,6 +9,13 @@
 # are put back before the database is written: with them, the router read
 # spacing violations between clock wires and the rails that sign-off's
 # routing check does not list, and routed those clock nets again.
+#
+# The router computes access points only for the pins of the nets that it
+# routes. Where a later pass rips up a held net near them, it can stop with
+# DRT-1231 on a held net's pin that has none. This script then names that
+# net in ${output}_access.txt and stops; the next attempt (furlong.mk runs up
+# to three) destroys the wires of every net named there and routes them with
+# the listed ones.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -25,6 +32,31 @@ foreach name [split [read $file] \n] {
   }
 }
 close $file
+
+set access_file ${output}_access.txt
+set access {}
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach name [split [read $file] \n] {
+    if {$name ne "" && ![dict exists $listed $name]} {
+      dict set listed $name 1
+      lappend access $name
+    }
+  }
+  close $file
+}
+foreach name $access {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "mend: $name from $access_file is not a net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $access]} {
+  puts "mend: [llength $access] nets from $access_file lose their wires: [join $access { }]"
+}
 
 set rules {}
 foreach net [$block getNets] {
@@ -57,7 +89,32 @@ foreach net [$block getNets] {
   }
 }
 puts "mend: [dict size $listed] listed nets, $guided with guides, [expr {[llength $rules] / 2}] non-default rules off"
-detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set term [string range $pin [expr {$slash + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "mend: DRT-1231 names $pin, whose instance is not in the database"
+  }
+  set net [[$inst findITerm $term] getNet]
+  if {$net eq "NULL" || [dict exists $listed [$net getName]]} {
+    error "mend: DRT-1231 on $pin, whose net is routed already or absent"
+  }
+  set file [open $access_file a]
+  puts $file [$net getName]
+  close $file
+  error "mend: DRT-1231 on $pin; its net [$net getName] is named in $access_file for the next attempt"
+}
 # The router writes no report when nothing is left.
 if {![file exists $report]} {
   close [open $report w]
