@@ -631,6 +631,13 @@ routes only the nets that have guides while it keeps the others' wires and
 checks every rule against them, on ``ROUTE_THREADS``. The clock nets'
 non-default rules are off while it runs and are put back after. The global
 router routes only the nets without wires, so that step takes seconds.
+A held net has no guides, and where a pass after the second rips one up
+the router can stop with DRT-1231 on one of its pins ("does not have access
+point"). The script then writes that net's name to
+``5_3_mend_4_access.txt``, with every held net of the markers that the last
+finished pass reported (the router writes them after each pass), and stops;
+``furlong.mk`` runs it again, up to four attempts, and each attempt destroys
+the wires of every net named there and routes them with the listed ones.
 
 A first version held the nets near the listed ones' guides as ordinary
 routed nets in a scratch DEF and the rest as special wiring. On the mended

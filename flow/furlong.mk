@@ -143,8 +143,9 @@ $(TOP)/5_3_mend_3.odb: $(TOP)/stamps/mend
 # both in the database itself, with every other net's wires kept and
 # checked (mend_route_all.tcl), on ROUTE_THREADS like the other detailed
 # routes of the whole top. Where the router stops with DRT-1231 on a held
-# net's pin, the script names that net in 5_3_mend_4_access.txt, and the
-# next of up to three attempts routes it too.
+# net's pin, the script names that net and the held nets of the last pass's
+# markers in 5_3_mend_4_access.txt, and the next of up to four attempts
+# routes them too.
 MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl flow/furlong/mend_extract.tcl
 
 $(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
@@ -156,13 +157,13 @@ $(TOP)/5_3_mend_4.odb: $(TOP)/stamps/mend_check
 	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
 	  tee $(TOP)/logs/5_3_mend_4.log
 	@test -f $(TOP)/5_3_mend_4_placed.odb
-	@for attempt in 1 2 3; do \
+	@named=0; for attempt in 1 2 3 4; do \
 	  log=$(TOP)/logs/5_3_mend_4_route$$(test $$attempt = 1 || echo _$$attempt).log; \
 	  echo "mend round 4: detailed route, attempt $$attempt, log $$log"; \
 	  $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	    flow/furlong/mend_route_all.tcl 2>&1 | tee $$log; \
 	  test -f $@ && break; \
-	  test -f $(TOP)/5_3_mend_4_access.txt && test $$(wc -l < $(TOP)/5_3_mend_4_access.txt) -eq $$attempt || break; \
+	  now=$$(cat $(TOP)/5_3_mend_4_access.txt 2>/dev/null | wc -l); test $$now -gt $$named || break; named=$$now; \
 	done
 	@test -f $@
 

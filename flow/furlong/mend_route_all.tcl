@@ -10,12 +10,13 @@
 # spacing violations between clock wires and the rails that sign-off's
 # routing check does not list, and routed those clock nets again.
 #
-# The router computes access points only for the pins of the nets that it
-# routes. Where a later pass rips up a held net near them, it can stop with
-# DRT-1231 on a held net's pin that has none. This script then names that
-# net in ${output}_access.txt and stops; the next attempt (furlong.mk runs up
-# to three) destroys the wires of every net named there and routes them with
-# the listed ones.
+# A held net has no guides, and where a pass after the second rips one up,
+# the router can stop with DRT-1231 on one of its pins ("does not have access
+# point"). This script then names that net in ${output}_access.txt, with
+# every held net of the markers that the last finished pass reported (the
+# router writes them after every pass), and stops; the next attempt
+# (furlong.mk runs up to four) destroys the wires of every net named there
+# and routes them with the listed ones.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -90,7 +91,10 @@ foreach net [$block getNets] {
 }
 puts "mend: [dict size $listed] listed nets, $guided with guides, [expr {[llength $rules] / 2}] non-default rules off"
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1} message]
+foreach old [glob -nocomplain ${report}-*.rpt] {
+  file delete $old
+}
+set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
@@ -110,10 +114,40 @@ if {$failed} {
   if {$net eq "NULL" || [dict exists $listed [$net getName]]} {
     error "mend: DRT-1231 on $pin, whose net is routed already or absent"
   }
+  set named [list [$net getName]]
+  # The markers of the last pass that the router finished
+  set last -1
+  foreach pass_report [glob -nocomplain ${report}-*.rpt] {
+    regexp -- {-(\d+)\.rpt$} $pass_report -> pass
+    if {$pass > $last} {
+      set last $pass
+    }
+  }
+  if {$last >= 0} {
+    set file [open ${report}-$last.rpt]
+    foreach line [split [read $file] \n] {
+      if {![regexp {^\s*srcs:} $line]} {
+        continue
+      }
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set held [$block findNet $name]
+        if {$held eq "NULL" || [$held isSpecial] || [$held getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {![dict exists $listed $name] && $name ni $named} {
+          lappend named $name
+        }
+      }
+    }
+    close $file
+    puts "mend: pass $last's markers name [expr {[llength $named] - 1}] held nets"
+  }
   set file [open $access_file a]
-  puts $file [$net getName]
+  foreach name $named {
+    puts $file $name
+  }
   close $file
-  error "mend: DRT-1231 on $pin; its net [$net getName] is named in $access_file for the next attempt"
+  error "mend: DRT-1231 on $pin; its net [$net getName] and [expr {[llength $named] - 1}] held nets of the markers are named in $access_file for the next attempt"
 }
 # The router writes no report when nothing is left.
 if {![file exists $report]} {
