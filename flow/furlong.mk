@@ -145,8 +145,13 @@ $(TOP)/5_3_mend_3.odb: $(TOP)/stamps/mend
 # routes of the whole top. Where the router stops with DRT-1231 on a held
 # net's pin, the script names that net and the held nets of the last pass's
 # markers in 5_3_mend_4_access.txt, and the next of up to four attempts
-# routes them too.
-MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl flow/furlong/mend_extract.tcl
+# routes them too. The list starts from mend_4_access.txt: the held nets
+# that earlier stops of this layout's round 4 named (net17213 at
+# u_descriptor_bank0_odd.read_data[41]$_DFF_P_/SI, net12656 at
+# u_pixel_pipe.stage2_data[426]$_DFF_P_/SE), so that a rebuild routes
+# them in its first attempt.
+MEND_CHECK_FILES := flow/furlong/mend_check.tcl flow/furlong/mend_route_all.tcl flow/furlong/mend_extract.tcl \
+  flow/furlong/mend_4_access.txt
 
 $(TOP)/stamps/mend_check: $(TOP)/5_3_mend_3.odb $(MEND_CHECK_FILES) $(TOP_TIMING) $(TOP_STAGE) FORCE
 	$(call stamp)
@@ -157,7 +162,8 @@ $(TOP)/5_3_mend_4.odb: $(TOP)/stamps/mend_check
 	MEND_ROUND=4 MEND_INPUT=$(TOP)/5_3_mend_3.odb $(RUN_TOP) flow/furlong/mend_check.tcl 2>&1 | \
 	  tee $(TOP)/logs/5_3_mend_4.log
 	@test -f $(TOP)/5_3_mend_4_placed.odb
-	@named=0; for attempt in 1 2 3 4; do \
+	cp flow/furlong/mend_4_access.txt $(TOP)/5_3_mend_4_access.txt
+	@named=$$(wc -l < $(TOP)/5_3_mend_4_access.txt); for attempt in 1 2 3 4; do \
 	  log=$(TOP)/logs/5_3_mend_4_route$$(test $$attempt = 1 || echo _$$attempt).log; \
 	  echo "mend round 4: detailed route, attempt $$attempt, log $$log"; \
 	  $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
