@@ -1,5 +1,5 @@
 Top, eighth layout: hold uncertainty of the late registers in ps
-===============================================================
+================================================================
 
 This run rebuilds everything from a clean build folder with the flow of
 commit 0b0f188: synthesis of both levels, the tile to its views and its
@@ -83,16 +83,16 @@ tree's skew on the global routes is 255.3 ps at SS (mean 700.8 ps) and
 179.1 ps at FF. Hold is left to the ECO on the extracted layout, as in
 every layout before.
 
-======================  ====================  ====================
-stage                   seventh layout        eighth layout
-======================  ====================  ====================
-hold buffers, tree      8,234                 12,363
-tree, setup / hold      -75.0 / -25.5 ps      -76.7 / +0.5 ps
-global route overflow   0                     215
-global route, setup     -20.1 ps              -23.4 ps
-global route, hold      -55.2 ps              -85.8 ps
-cell area, global route                       6,129.7 um2
-======================  ====================  ====================
+========================  ====================  ====================
+stage                     seventh layout        eighth layout
+========================  ====================  ====================
+hold buffers, tree        8,234                 12,363
+tree, setup / hold        -75.0 / -25.5 ps      -76.7 / +0.5 ps
+global route overflow     0                     215
+global route, setup       -20.1 ps              -23.4 ps
+global route, hold        -55.2 ps              -85.8 ps
+cell area, global route                         6,129.7 um2
+========================  ====================  ====================
 
 The seventh layout's figures are those of ``furlong_route7.rst``. The cell
 area is that of the standard cells without taps and fill, read from
@@ -197,24 +197,66 @@ added and 239 nets to route; its router took 1,854 nets and left 9
 violations after 87.2 minutes. Round 3 routed the 10 nets of those 9 again
 and left 5 after 55.8 minutes.
 
-Round 4 stopped with an error. The router's checker read 1,462 markers on
-round 3's database, 765 between two nets, and named 688 nets to route
-again; 72 data nets were over 290 ps of slew (9 split, 58 drivers
-upsized), and the round had 820 nets to route. In the third pass of its
-detailed route, after 12,805 and 584 violations in the first two, the
-router stopped::
+Round 4's router check read 1,462 markers on round 3's database, 765
+between two nets, and named 688 nets to route again; 72 data nets were over
+290 ps of slew (9 split, 58 drivers upsized), and the round had 820 nets to
+route. The round's own log also lists output ports of the pixel bus over
+290 ps (up to 359.7 ps at ``pixel_out_data[194]``), which it leaves, as
+before. Its detailed route ran five times on 14 threads; the passes repeat
+exactly at that thread count (the last two attempts, with the same inputs,
+gave the same violation count after every pass):
+
+==========  ======================================  ==========================  ========
+attempt     held nets routed as well                result                      minutes
+==========  ======================================  ==========================  ========
+1           none (flow of 2b68c4b)                  12,805, 584, then DRT-1231   74.7
+2           net17213 (7a3a44c)                      12,844, 598, then DRT-1231   73.9
+3           net17213, net12656 (7a3a44c)            13 after 30 passes; no       83.0
+                                                    database (below)
+4           the same (583573a)                      13 after 30 passes           82.3
+5           the same (6407e1f)                      13 after 30 passes           84.2
+==========  ======================================  ==========================  ========
+
+Attempts 1 and 2 stopped in the third pass, on a pin of a held net (a net
+that the round keeps and that has no guides)::
 
     [ERROR DRT-1231] Pin u_descriptor_bank0_odd.read_data\[41\]$_DFF_P_/SI does not have access point
-    Error: mend_route_all.tcl, 60 DRT-1231
+    [ERROR DRT-1231] Pin u_pixel_pipe.stage2_data\[426\]$_DFF_P_/SE does not have access point
 
-after 74.7 minutes, so ``5_3_mend_4.odb`` was not written. The round's
-own log also lists output ports of the pixel bus over 290 ps (up to
-359.7 ps at ``pixel_out_data[194]``), which it leaves, as before.
+Both are ``SDFHx1_ASAP7_75t_L`` flops in MX orientation, and both pins had
+a preferred access point in the database. The router's own ``pin_access``
+on round 4's placed database (3 threads, 12.9 minutes) covered 352 unique
+instance patterns and left none of the 147,962 signal pins without a
+preferred access point, so the stop is not a pin that the router cannot
+reach; it comes when a later pass rips up a held net. Since 7a3a44c the
+script names the net of such a pin for the next attempt, and since
+583573a the held nets of the last finished pass's markers as well;
+``flow/furlong/mend_4_access.txt`` (6407e1f) starts the list with the two
+nets above, so that a rebuild routes them in its first attempt.
+
+Attempt 3 routed to the end, but the script's file was changed on disk
+while it ran; OpenROAD read the changed text after the detailed route and
+stopped with a Tcl error, so it wrote no database. Attempt 4 ran the
+committed script from a copy and wrote ``5_3_mend_4.odb``; its stamp was
+then brought up to date after the database was written, so ``make``
+counted the database as stale and its recipe deleted it. Attempt 5 ran the
+recipe's steps (extraction, check, route) with the stamp written first.
+Its database, ``5_3_mend_4.odb``, is the round's result. Its 13
+violations::
+
+    4 Short, 6 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine, 2 Metal Spacing
+    Short on M4 at (328.93, 277.63) um: clknet_leaf_188_core_clk and net20678
+    M3 at (475.56, 221.21) um: source_data[192] and source_data[97]
+    M2 and M3 at (350.6, 332.2) um: net7015, net32084, net32167
+    M4 and M6 at x = 475.1 um: g_tile[8].u_tile and source_data[97]
+
+Round 5 routes only the data nets over 300 ps of slew, so these stay for
+the sign-off's routing check to judge.
 
 Not run
 -------
 
-Round 4 stopped on DRT-1231, above. Round 5, the Vt ECO, the finish, the GDS and the views, the top's whole
+Round 5, the Vt ECO, the finish, the GDS and the views, the top's whole
 sign-off and the project's own checks have not run on this layout, so its
 hold at FF after routing, its SRAM paths' slack and its sign-off verdict
 are not known. The hold buffer count of the tree stage (12,363) and the
@@ -231,7 +273,7 @@ ECO                     112.3
 mend round 1            110.2
 mend round 2            92.2
 mend round 3            56.3
-mend round 4            83.6, stopped
+mend round 4            83.6, stopped; attempt 5: 84.2 in attempt 5
 ======================  ============
 
 From the ECO to the whole sign-off the top takes about nine hours here,

@@ -34,9 +34,11 @@ during its hold repair where 28 ps was meant, so these registers got less
 hold margin than the rest, and only the later ECO, mend and Vt ECO rounds
 brought their hold to the figures below. Since commit 828ae7c the stage
 applies 28 ps. The top rebuilt with it, its eighth layout, has been taken
-through its ECO and mend rounds 1 to 3; mend round 4 stopped in its
-detailed route on DRT-1231 (a pin without access point), and the layout
-has had no sign-off run (`runs/furlong_route8.rst`). The project's own clock
+through its ECO and mend rounds 1 to 4. Round 4's detailed route stopped
+twice on DRT-1231 (a held net's pin without access point); with those two
+nets routed as well it ended with 13 router violations after 30 passes (`runs/furlong_route8.rst`).
+Round 5 and everything after it, and a sign-off run, have not yet run on
+this layout. The project's own clock
 check of the top also misses (below). The RTL is frozen
 (`runs/rtl_freeze.rst`); one later change moved only the tile's assertions.
 
@@ -128,11 +130,12 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   1's extraction of the ECO's database read -35.6 ps setup and -76.8 ps
   hold at FF; round 2's of round 1's, -48.6 and -36.4 ps, with port
   register leaves from -68.7 to +70.1 ps of the mean at SS, so the mend
-  rounds are still needed on this layout. Round 4 stopped in its detailed
-  route with DRT-1231 on `u_descriptor_bank0_odd.read_data[41]$_DFF_P_/SI`
-  and wrote no database. Round 5, the Vt ECO, the finish, its whole
-  sign-off and the project's own checks have not run
-  (`runs/furlong_route8.rst`). Until they pass, the top is not signed off
+  rounds are still needed on this layout. Round 4's detailed route stopped
+  on DRT-1231 at `u_descriptor_bank0_odd.read_data[41]$_DFF_P_/SI` and, with
+  that net routed too, at `u_pixel_pipe.stage2_data[426]$_DFF_P_/SE`; with
+  both nets routed (`flow/furlong/mend_4_access.txt`) it ended with
+  13 router violations after 30 passes. Round 5, the Vt ECO, the finish, its whole sign-off and the
+  project's own checks have not run (`runs/furlong_route8.rst`). Until they pass, the top is not signed off
   with the current flow. From the ECO to sign-off the top takes about nine
   hours on the machine of this run.
 - The worst setup and hold slack of the SRAM paths alone, at SS, TT and FF,
