@@ -1,0 +1,216 @@
+# furlong mend, round 7: the nets of the router's markers that the last
+# round left are routed again in the database itself
+#
+# Rounds 5 and 6 give guides only to the nets that they route. The other
+# nets keep their wires and have no guides, so the router can check them
+# but cannot move them: on the eighth layout round 4 ended with 13 markers
+# between such nets (4 shorts), and round 5's passes left the same 13
+# (runs/furlong_route8.rst). Here every signal net of those markers loses
+# its wire, gets a global route and is routed again, with every other net's
+# wires kept and checked. In a marker between a clock net and a data net
+# only the data net is routed again, so that the clock tree stays as
+# balanced; a marker with no data net stops the round. A tile or SRAM
+# instance in a marker is its fixed side.
+#
+# The non-default rules of the clock nets are off while the router runs, as
+# in rounds 4 to 6. A DRT-1231 stop on a held net's pin is handled as in
+# round 4: the net and the held nets of the last finished pass's markers are
+# named in ${output}_access.txt, and the next attempt (furlong.mk runs up to
+# four) routes them too.
+
+source flow/furlong/settings.tcl
+set_thread_count $threads
+
+set input $::env(MEND_INPUT)
+set markers $::env(MEND_MARKERS)
+set output $build_dir/5_3_mend_7
+read_db $input
+set block [ord::get_db_block]
+
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# The nets of the markers
+if {![file readable $markers]} {
+  error "mend: no marker report $markers"
+}
+set file [open $markers]
+set text [read $file]
+close $file
+set listed {}
+set count 0
+foreach line [split $text \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  incr count
+  set data {}
+  set clock {}
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(\S+)$} $source -> name]} {
+      set net [find_net $block $name]
+      if {$net eq "NULL"} {
+        error "mend: marker net $name is not in the database"
+      }
+      switch -- [$net getSigType] {
+        POWER - GROUND {}
+        CLOCK { lappend clock [$net getName] }
+        default {
+          if {![$net isSpecial]} {
+            lappend data [$net getName]
+          }
+        }
+      }
+    } elseif {![regexp {^(inst|obs|blockage|iterm|bterm):} $source]} {
+      error "mend: unread marker source $source in: $line"
+    }
+  }
+  if {![llength $data]} {
+    error "mend: a marker has no data net to route again: $line"
+  }
+  foreach name $data {
+    dict set listed $name 1
+  }
+  if {[llength $clock]} {
+    puts "mend: clock nets [join $clock { }] kept, [join $data { }] routed again"
+  }
+}
+puts "mend: $count markers in $markers name [dict size $listed] data nets: [join [dict keys $listed] { }]"
+set file [open ${output}_nets.txt w]
+foreach name [dict keys $listed] {
+  puts $file $name
+}
+close $file
+if {!$count} {
+  puts "mend: no marker left, the database is written unchanged"
+  write_db ${output}.odb
+  close [open $build_dir/reports/5_3_mend_7_drc.rpt w]
+  return
+}
+
+set access_file ${output}_access.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+      dict set listed $name 1
+    }
+  }
+  close $file
+}
+dict for {name _} $listed {
+  set net [find_net $block $name]
+  if {$net eq "NULL"} {
+    error "mend: $name is not a net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+set report $build_dir/reports/5_3_mend_7_drc.rpt
+file delete $report
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+global_route -congestion_report_file $build_dir/reports/5_3_mend_7_congestion.rpt -allow_congestion -verbose
+set guided 0
+foreach net [$block getNets] {
+  if {[dict exists $listed [$net getName]]} {
+    if {[llength [$net getGuides]]} {
+      incr guided
+    }
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+puts "mend: [dict size $listed] listed nets, $guided with guides, [expr {[llength $rules] / 2}] non-default rules off"
+if {$guided != [dict size $listed]} {
+  error "mend: [expr {[dict size $listed] - $guided}] listed nets got no guides"
+}
+utl::teeStringBegin
+foreach old [glob -nocomplain ${report}-*.rpt] {
+  file delete $old
+}
+set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "mend: DRT-1231 names $pin, whose instance is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL" || [dict exists $listed [$net getName]]} {
+    error "mend: DRT-1231 on $pin, whose net is routed already or absent"
+  }
+  set named [list [$net getName]]
+  set last -1
+  foreach pass_report [glob -nocomplain ${report}-*.rpt] {
+    regexp -- {-(\d+)\.rpt$} $pass_report -> pass
+    set last [expr {max($last, $pass)}]
+  }
+  if {$last >= 0} {
+    set file [open ${report}-$last.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set held [find_net $block $name]
+      if {$held eq "NULL" || [$held isSpecial] || [$held getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {![dict exists $listed [$held getName]] && [$held getName] ni $named} {
+        lappend named [$held getName]
+      }
+    }
+    close $file
+  }
+  set file [open $access_file a]
+  foreach name $named {
+    puts $file $name
+  }
+  close $file
+  error "mend: DRT-1231 on $pin; [llength $named] nets named in $access_file for the next attempt"
+}
+# The router writes no report when nothing is left.
+if {![file exists $report]} {
+  close [open $report w]
+}
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+set unrouted 0
+dict for {name _} $listed {
+  if {[[find_net $block $name] getWire] eq "NULL"} {
+    puts "mend: $name has no wire"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "mend: $unrouted listed nets have no wire"
+}
+write_db ${output}.odb
