@@ -211,22 +211,25 @@ $(TOP)/5_3_mend_6.odb: $(TOP)/stamps/mend_clock
 	  -no_splash -exit -threads $(MEND_CLOCK_THREADS) flow/furlong/mend_clock.tcl 2>&1 | tee $(TOP)/logs/5_3_mend_6.log
 	@test -f $@
 
-# Round 7 routes again, in the database itself, the data nets of the
-# router's markers that round 5 (or round 6) left, which those rounds held
-# without guides and so could not move (mend_markers.tcl). Like round 4 it
+# Round 7 repairs hold at FF on its input's extraction and routes again, in
+# the database itself, the nets that the repair changed and the data nets of
+# the router's markers that round 5 (or round 6) left, which those rounds
+# held without guides and so could not move (mend_markers.tcl). Like round 4 it
 # runs up to four attempts while a DRT-1231 stop names more nets. With no
-# marker left it writes the database unchanged. TOP_MEND_MARKERS=0 leaves
+# marker and no repair it writes the database unchanged. TOP_MEND_MARKERS=0 leaves
 # it out.
 TOP_MEND_ROUTED := $(if $(filter 1,$(TOP_MEND_CLOCK)),$(TOP)/5_3_mend_6.odb,$(TOP)/5_3_mend_5.odb)
 TOP_MEND_MARKER_REPORT := $(if $(filter 1,$(TOP_MEND_CLOCK)),$(TOP)/reports/5_3_mend_6_drc.rpt,$(TOP)/reports/5_3_mend_5_drc.rpt)
 TOP_MEND_MARKERS ?= 1
 
-$(TOP)/stamps/mend_markers: $(TOP_MEND_ROUTED) flow/furlong/mend_markers.tcl $(TOP_TIMING) $(TOP_STAGE) FORCE
+$(TOP)/stamps/mend_markers: $(TOP_MEND_ROUTED) flow/furlong/mend_markers.tcl flow/furlong/mend_extract.tcl $(TOP_TIMING) \
+    $(TOP_STAGE) FORCE
 	$(call stamp,$(TOP_MEND_ROUTED) $(ROUTE_THREADS))
 
 $(TOP)/5_3_mend_7.odb: $(TOP)/stamps/mend_markers
 	@rm -f $(TOP)/5_3_mend_7* $(TOP)/reports/5_3_mend_7_*
 	@test -f $(TOP_MEND_MARKER_REPORT)
+	$(call mend_extract,7,$(TOP_MEND_ROUTED))
 	@for attempt in 1 2 3 4; do \
 	  log=$(TOP)/logs/5_3_mend_7$$(test $$attempt = 1 || echo _$$attempt).log; \
 	  echo "mend round 7: detailed route, attempt $$attempt, log $$log"; \

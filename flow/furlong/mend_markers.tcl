@@ -1,5 +1,5 @@
-# furlong mend, round 7: the nets of the router's markers that the last
-# round left are routed again in the database itself
+# furlong mend, round 7: hold repair at FF, and the nets of the router's
+# markers that the last round left, routed again in the database itself
 #
 # Rounds 5 and 6 give guides only to the nets that they route. The other
 # nets keep their wires and have no guides, so the router can check them
@@ -11,6 +11,15 @@
 # only the data net is routed again, so that the clock tree stays as
 # balanced; a marker with no data net stops the round. A tile or SRAM
 # instance in a marker is its fixed side.
+#
+# The round also repairs hold at FF on the extraction of its input. On the
+# eighth layout, round 5's database read -6.4 ps of hold at FF at
+# u_descriptor_bank1_even.read_data[188]$_DFF_P_/D, a register that an
+# SRAM output drives without a cell between them, so the Vt ECO has no cell
+# to swap (runs/furlong_route8.rst). repair_timing -hold adds buffers with
+# 5 ps of margin and no loss of setup, as in mend rounds 1 and 2; only the
+# new cells are legalized, and the nets whose connections changed are routed
+# with the markers' nets.
 #
 # The non-default rules of the clock nets are off while the router runs, as
 # in rounds 4 to 6. A DRT-1231 stop on a held net's pin is handled as in
@@ -25,7 +34,12 @@ set input $::env(MEND_INPUT)
 set markers $::env(MEND_MARKERS)
 set output $build_dir/5_3_mend_7
 read_db $input
+source flow/furlong/corners.tcl
+source flow/furlong/reports.tcl
 set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
 
 proc find_net {block name} {
   set net [$block findNet $name]
@@ -81,13 +95,81 @@ foreach line [split $text \n] {
   }
 }
 puts "mend: $count markers in $markers name [dict size $listed] data nets: [join [dict keys $listed] { }]"
+
+# Hold repair on the input's extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner ${output}_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+stage_reports 5_3_mend_7_before
+proc connections {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wired [$net getName] [connections $net]
+  }
+}
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
+stage_reports 5_3_mend_7_repair
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set locked {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    incr added
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+if {$added} {
+  detailed_placement -max_displacement {100 100}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $wired $name] || [dict get $wired $name] ne [connections $net]} {
+    dict set listed $name 1
+    incr touched
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] &&
+      [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set listed [$net getName] 1
+      }
+    }
+  }
+}
+puts "mend: hold repair added $added cells and changed the connections of $touched nets; [dict size $listed] nets to route"
 set file [open ${output}_nets.txt w]
 foreach name [dict keys $listed] {
   puts $file $name
 }
 close $file
-if {!$count} {
-  puts "mend: no marker left, the database is written unchanged"
+if {![dict size $listed]} {
+  puts "mend: no marker left and no hold repair, the database is written unchanged"
   write_db ${output}.odb
   close [open $build_dir/reports/5_3_mend_7_drc.rpt w]
   return
