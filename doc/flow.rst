@@ -354,8 +354,8 @@ target                       result                          script
 ``make mend-top``            ``5_3_mend.odb``                ``mend.tcl``, ``mend_extract.tcl``, ``mend_route.tcl``,
                                                              ``mend_wires.tcl``, ``held_routing.py``,
                                                              ``mend_check.tcl``, ``mend_route_all.tcl``,
-                                                             ``mend_slew.tcl``; ``mend_clock.tcl`` with
-                                                             ``TOP_MEND_CLOCK=1``
+                                                             ``mend_slew.tcl``, ``mend_markers.tcl``;
+                                                             ``mend_clock.tcl`` with ``TOP_MEND_CLOCK=1``
 ``make vt-top``              ``5_4_vt.odb``                  ``eco_vt.tcl``, ``eco_vt_apply.tcl``, ``extraction.tcl``
 ``make final-top``           ``6_final.odb``, ``.def``,      ``final.tcl``
                              ``.v``, ``.spef``, ``.sdc``
@@ -685,6 +685,28 @@ branch that found no site for its repeater came 30 ps early against its
 siblings. The second, with that repeater off the paths, passes sign-off's
 timing group (setup +5.8 ps, hold +4.0 ps) and leaves one pin over 60 ps,
 66.1 ps at SS (``runs/furlong_mend6.rst``).
+
+Round 7 (``mend_markers.tcl``, its own stamp after round 5, or after round
+6 with ``TOP_MEND_CLOCK=1``; ``TOP_MEND_MARKERS=0`` leaves it out) takes
+what those rounds cannot. Rounds 4 to 6 give guides only to the nets that
+they route, so the router checks every other net but cannot move it, and
+a marker between two such nets stays: on the eighth layout round 4 ended
+with 13 and round 5 with 9, 4 of them shorts (``runs/furlong_route8.rst``).
+Round 7 repairs hold at FF on a fresh extraction of its input
+(``repair_timing -hold``, 5 ps of margin, no loss of setup, only the new
+cells legalized), since a register that an SRAM output drives without a
+cell between them leaves the Vt ECO nothing to swap. The nets whose
+connections changed, and the data nets of the last round's markers, then
+lose their wires and are routed in the database as in round 4; in a marker
+between a clock net and a data net only the data net is routed again, and
+a marker with no data net stops the round. Like round 4 it runs up to four
+attempts while a DRT-1231 stop names more held nets; an attempt whose
+route ends with markers left also names the held data nets that any of
+its passes' markers named, and the last attempt writes its database
+whatever is left. On the eighth layout the first attempt, which routed the
+markers' and the hold repair's nets alone, ended with 2 shorts between
+held nets that the router had moved, so ``mend_7_access.txt`` starts the
+list with the 13 held nets that its passes named.
 
 The route after the repair brings back a few misses: on the sixth layout
 -6.0 ps setup, -4.6 ps hold and 26 slew misses, from +1.7, +20.0 and none on

@@ -215,14 +215,16 @@ $(TOP)/5_3_mend_6.odb: $(TOP)/stamps/mend_clock
 # the database itself, the nets that the repair changed and the data nets of
 # the router's markers that round 5 (or round 6) left, which those rounds
 # held without guides and so could not move (mend_markers.tcl). Like round 4 it
-# runs up to four attempts while a DRT-1231 stop names more nets. With no
+# runs up to four attempts while a DRT-1231 stop, or markers left after the
+# route, name more held nets; the list starts from mend_7_access.txt. With no
 # marker and no repair it writes the database unchanged. TOP_MEND_MARKERS=0 leaves
 # it out.
 TOP_MEND_ROUTED := $(if $(filter 1,$(TOP_MEND_CLOCK)),$(TOP)/5_3_mend_6.odb,$(TOP)/5_3_mend_5.odb)
 TOP_MEND_MARKER_REPORT := $(if $(filter 1,$(TOP_MEND_CLOCK)),$(TOP)/reports/5_3_mend_6_drc.rpt,$(TOP)/reports/5_3_mend_5_drc.rpt)
 TOP_MEND_MARKERS ?= 1
 
-$(TOP)/stamps/mend_markers: $(TOP_MEND_ROUTED) flow/furlong/mend_markers.tcl flow/furlong/mend_extract.tcl $(TOP_TIMING) \
+$(TOP)/stamps/mend_markers: $(TOP_MEND_ROUTED) flow/furlong/mend_markers.tcl flow/furlong/mend_extract.tcl \
+    flow/furlong/mend_7_access.txt $(TOP_TIMING) \
     $(TOP_STAGE) FORCE
 	$(call stamp,$(TOP_MEND_ROUTED) $(ROUTE_THREADS))
 
@@ -230,11 +232,13 @@ $(TOP)/5_3_mend_7.odb: $(TOP)/stamps/mend_markers
 	@rm -f $(TOP)/5_3_mend_7* $(TOP)/reports/5_3_mend_7_*
 	@test -f $(TOP_MEND_MARKER_REPORT)
 	$(call mend_extract,7,$(TOP_MEND_ROUTED))
+	cp flow/furlong/mend_7_access.txt $(TOP)/5_3_mend_7_access.txt
 	@for attempt in 1 2 3 4; do \
 	  log=$(TOP)/logs/5_3_mend_7$$(test $$attempt = 1 || echo _$$attempt).log; \
 	  echo "mend round 7: detailed route, attempt $$attempt, log $$log"; \
 	  named=$$(cat $(TOP)/5_3_mend_7_access.txt 2>/dev/null | wc -l); \
-	  MEND_INPUT=$(TOP_MEND_ROUTED) MEND_MARKERS=$(TOP_MEND_MARKER_REPORT) $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) \
+	  MEND_INPUT=$(TOP_MEND_ROUTED) MEND_MARKERS=$(TOP_MEND_MARKER_REPORT) MEND_ATTEMPT=$$attempt MEND_ATTEMPTS=4 \
+	    $(TOP_VIEWS) THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/furlong/mend_markers.tcl 2>&1 | \
 	    tee $$log; \
 	  test -f $@ && break; \

@@ -25,7 +25,11 @@
 # in rounds 4 to 6. A DRT-1231 stop on a held net's pin is handled as in
 # round 4: the net and the held nets of the last finished pass's markers are
 # named in ${output}_access.txt, and the next attempt (furlong.mk runs up to
-# four) routes them too.
+# four) routes them too. Where the route ends with markers left, the held
+# data nets that any pass's markers named are added in the same way, and
+# the last attempt writes its database whatever is left. The list starts
+# from flow/furlong/mend_7_access.txt, the held nets that the eighth
+# layout's first attempt named, so that a rebuild routes them at once.
 
 source flow/furlong/settings.tcl
 set_thread_count $threads
@@ -281,6 +285,42 @@ if {$failed} {
 # The router writes no report when nothing is left.
 if {![file exists $report]} {
   close [open $report w]
+}
+# Markers left: the held data nets that any pass's markers named are routed
+# too in the next attempt, unless this is the last one. On the eighth
+# layout's first attempt the first pass paired the held net _13040_ with a
+# new hold net, and the last pass left it shorted to another held net.
+set file [open $report]
+set left [regexp -all {srcs:} [read $file]]
+close $file
+set attempt [expr {[info exists ::env(MEND_ATTEMPT)] ? $::env(MEND_ATTEMPT) : 1}]
+set attempts [expr {[info exists ::env(MEND_ATTEMPTS)] ? $::env(MEND_ATTEMPTS) : 1}]
+if {$left && $attempt < $attempts} {
+  set named {}
+  foreach pass_report [glob -nocomplain ${report}-*.rpt] {
+    set file [open $pass_report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set held [find_net $block $name]
+      if {$held eq "NULL" || [$held isSpecial] || [$held getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {![dict exists $listed [$held getName]] && [$held getName] ni $named} {
+        lappend named [$held getName]
+      }
+    }
+    close $file
+  }
+  if {[llength $named]} {
+    set file [open $access_file a]
+    foreach name [lsort $named] {
+      puts $file $name
+    }
+    close $file
+    error "mend: $left markers left after attempt $attempt; [llength $named] held nets of the passes' markers named in $access_file for the next attempt: [lsort $named]"
+  }
+}
+if {$left} {
+  puts "mend: $left markers left after attempt $attempt of $attempts"
 }
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
