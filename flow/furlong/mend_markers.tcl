@@ -53,6 +53,23 @@ proc find_net {block name} {
   return $net
 }
 
+# The held data nets that a marker report names, appended to a list: not
+# listed, not special, no supply and no clock
+proc held_nets {block listed report named} {
+  set file [open $report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set held [find_net $block $name]
+    if {$held eq "NULL" || [$held isSpecial] || [$held getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {![dict exists $listed [$held getName]] && [$held getName] ni $named} {
+      lappend named [$held getName]
+    }
+  }
+  close $file
+  return $named
+}
+
 # The nets of the markers
 if {![file readable $markers]} {
   error "mend: no marker report $markers"
@@ -263,17 +280,7 @@ if {$failed} {
     set last [expr {max($last, $pass)}]
   }
   if {$last >= 0} {
-    set file [open ${report}-$last.rpt]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-      set held [find_net $block $name]
-      if {$held eq "NULL" || [$held isSpecial] || [$held getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      if {![dict exists $listed [$held getName]] && [$held getName] ni $named} {
-        lappend named [$held getName]
-      }
-    }
-    close $file
+    set named [held_nets $block $listed ${report}-$last.rpt $named]
   }
   set file [open $access_file a]
   foreach name $named {
@@ -298,17 +305,7 @@ set attempts [expr {[info exists ::env(MEND_ATTEMPTS)] ? $::env(MEND_ATTEMPTS) :
 if {$left && $attempt < $attempts} {
   set named {}
   foreach pass_report [glob -nocomplain ${report}-*.rpt] {
-    set file [open $pass_report]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-      set held [find_net $block $name]
-      if {$held eq "NULL" || [$held isSpecial] || [$held getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      if {![dict exists $listed [$held getName]] && [$held getName] ni $named} {
-        lappend named [$held getName]
-      }
-    }
-    close $file
+    set named [held_nets $block $listed $pass_report $named]
   }
   if {[llength $named]} {
     set file [open $access_file a]
