@@ -245,22 +245,197 @@ Its database, ``5_3_mend_4.odb``, is the round's result. Its 13
 violations::
 
     4 Short, 6 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine, 2 Metal Spacing
-    Short on M4 at (328.93, 277.63) um: clknet_leaf_188_core_clk and net20678
-    M3 at (475.56, 221.21) um: source_data[192] and source_data[97]
-    M2 and M3 at (350.6, 332.2) um: net7015, net32084, net32167
-    M4 and M6 at x = 475.1 um: g_tile[8].u_tile and source_data[97]
+    EOL on M4 at (328.93, 277.63) um: clknet_leaf_188_core_clk and net20678 (4)
+    EOL on M3 at (475.56, 221.21) um: source_data[192] and source_data[97] (3)
+    Short on M2 and M3 at (350.6, 332.2) um: net7015, net32084, net32167 (2)
+    Short on M3 at (475.60, 226.90) um: source_data[149] and source_data[86] (1)
+    Short on M6, spacing on M4 at x = 475.1 um: g_tile[8].u_tile and source_data[97] (3)
 
-Round 5 routes only the data nets over 300 ps of slew, so these stay for
-the sign-off's routing check to judge.
+None of these nets was on the round's list, so the router held them
+without guides.
 
-Not run
+Round 5
 -------
 
-Round 5, the Vt ECO, the finish, the GDS and the views, the top's whole
-sign-off and the project's own checks have not run on this layout, so its
-hold at FF after routing, its SRAM paths' slack and its sign-off verdict
-are not known. The hold buffer count of the tree stage (12,363) and the
-28 ps line of ``4_cts_late_hold.rpt`` above are the stage's own.
+Round 5 (flow of 6407e1f, ``make -j2 gds-top views-top``, 14 threads)
+read round 4's extraction and routed again the 15 data nets whose loads
+saw more than 300 ps at SS or FF, from 468.4 ps
+(``pixel_repeater_south_36_net``) down to 301.5 ps (``net7492``); 13 of
+them are pixel repeater nets of about 126 um. The same log lists 46 output
+ports of the pixel bus over 300 ps, up to 441.25 ps at
+``pixel_out_data[497]``, which the round leaves, as before (it takes load
+pins only). The router's passes::
+
+    81, 42, 48, 13, 13, 13, 13, 13, 13, 13, 10, 10, 10, 10, 10, 10, 10, 9, 9, 9, 9
+
+in 72.8 minutes (4,368.6 s, peak 39.4 GB). The 9 left are round 4's
+markers less the two source_data pairs, plus one new short on M3 at
+(475.63, 233.56) um between net10318 and ``source_data[192]``: 4 shorts
+(net7015 / net32084, net32084 / net32167, net10318 / source_data[192],
+g_tile[8].u_tile / source_data[97]), 4 EOL markers between
+``clknet_leaf_188_core_clk`` and net20678 and one spacing marker at tile 8.
+Every net in them was held without guides.
+
+The Vt ECO then ran on round 5's database and made no swap::
+
+    vt before: setup 8.6 ps, hold -6.4 ps, 0 slew misses
+    vt hold: u_descriptor_bank1_even.read_data[188]$_DFF_P_/D at -6.4 ps
+    vt hold: u_descriptor_bank1_even.read_data[169]$_DFF_P_/D at -5.0 ps
+    vt after: setup 8.6 ps, hold -6.4 ps, 0 slew misses; 0 setup, 0 slew and 0 hold swaps on 0 cells
+
+Both registers take their data from an SRAM output with no cell between,
+so there is no cell to swap (the flops keep their flavour). The finish
+that followed was stopped, since it would have carried both the 9 markers
+and this hold miss into sign-off.
+
+Round 7
+-------
+
+Round 7 (``mend_markers.tcl``, commits c4f0106 and 8570db8) is new with
+this layout. It repairs hold at FF on a fresh extraction of round 5's
+database and routes again, in the database, the nets that the repair
+changed and the data nets of round 5's markers (the clock net of a marker
+keeps its wires). On round 5's database::
+
+    mend: 9 markers in build/furlong/reports/5_3_mend_5_drc.rpt name 7 data nets: net7015 net32084 net32167 net10318 source_data\[192\] source_data\[97\] net20678
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% |  -6.449 | -11.472 | u_descriptor_bank1_even.read_data[188]$_DFF_P_/D
+    final |       0 |       8 |            0 |    +0.0% |   5.003 |   0.000 | u_result_collector.best_coefficients[74]$_DFFE_PP_/SI
+    late registers: 2625, worst hold 5.4 ps at FF
+    worst slack max 8.6
+    worst slack min 5.0
+    mend: hold repair added 8 cells and changed the connections of 16 nets; 23 nets to route
+
+The router took 23 nets with guides (8 clock non-default rules off) and
+ran 23 passes on 14 threads::
+
+    296, 15, 13, 12, 12, 2, 2, 2, 2, 2, 2, 2, 6, 6, 6, 6, 6, 5, 5, 2, 2, 2, 2
+
+in 88.9 minutes (5,333.1 s, peak 22.1 GB). Round 5's 9 markers and the
+new nets' markers are gone, but 2 shorts remain on M3, both between nets
+that the round held without guides, about 3 um apart::
+
+    Short on M3 at (284.724, 285.499) um: _13040_ and net27497
+    Short on M3 at (285.552, 282.283) um: net7369 and net7367
+
+Neither pair was in round 5's markers. The first pass's 15 markers had
+``_13040_`` in 4 shorts against ``net32258``, the net of a new hold
+buffer; the router then moved the held net ``_13040_`` (and, nearby,
+``net7369`` or ``net7367``) to clear them, and left it shorted to another
+held net: a net without guides can be ripped up, but the router has no
+guide to route it again within. Round 7 as committed routes only the nets of the markers
+it reads, so these two stay for the sign-off to judge.
+
+Finish
+------
+
+The Vt ECO on round 7's database made no swap (``vt before: setup 8.7 ps,
+hold 5.0 ps, 0 slew misses``). The finish (``6_final.log``) read on its own
+extraction::
+
+    late registers: 2625, worst hold 5.5 ps at FF
+    worst slack max 8.7
+    worst slack min 5.0
+    Design area 231755 um^2 82% utilization.
+
+The late registers' worst hold path at FF after routing
+(``reports/6_final_late_hold_ff.rpt``), with the SDC's 8 ps of
+uncertainty::
+
+    Startpoint: u_descriptor_bank0_odd.read_data[97]$_DFF_P_
+    Endpoint: u_descriptor_bank0_odd.read_data[90]$_DFF_P_
+      8.0  518.8   clock uncertainty
+              5.5   slack (MET)
+
+The GDS merge read the tile's ``6_final.gds`` (``in_files`` of
+``6_gds.log``), and the views were written one corner a session. The
+layout picture is ``runs/furlong_route8.png``.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/furlong.toml --out build/signoff_top8
+-j8`` started at 01:13 on the finish of commit 8570db8's flow. Its lines,
+as printed up to the time this record was written (2 h 5 min in)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 95 s
+    PASS  bench        16 of 16 items passed, 187 s
+    PASS  coverage     3 of 3 items passed, 190 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  crossings    7 of 7 items passed, 278 s
+    PASS  gatesim      24 of 24 items passed, 418 s
+    PASS  placement    4 of 4 items passed, 1223 s
+    PASS  rtl          6 of 6 items passed, 1339 s
+    PASS  mutants      2 of 2 items passed, 1636 s
+    FAIL  lvs          6 of 7 items passed, 2618 s
+            fail shorts: 2 shorts: _13040_ to net27497, net7367 to net7369
+    PASS  parasitics   3 of 3 items passed, 3645 s
+    PASS  electrical   13 of 13 items passed, 3646 s
+    PASS  slack        36 of 36 items passed, 3648 s
+    PASS  corners      11 of 11 items passed, 3648 s
+    PASS  power        4 of 4 items passed, 3967 s
+    PASS  grid         7 of 7 items passed, 5200 s
+    PASS  exceptions   3 of 3 items passed, 6166 s
+    FAIL  clocks       14 of 16 items passed, 6166 s
+            fail slew/func/TT: 61.117 ps (at most 60), u_descriptor_bank1_even.read_data[75]$_DFF_P_/CLK; 1 of 6867 pins over
+            fail slew/shift/TT: 61.117 ps (at most 60), u_descriptor_bank1_even.read_data[75]$_DFF_P_/CLK; 1 of 6867 pins over
+    PASS  constrained  19 of 19 items passed, 6167 s
+    PASS  sdc          21 of 21 items passed, 6169 s
+    PASS  ir           2 of 2 items passed, 7142 s
+
+DRC, routing, macros, levels and goals had not reported: DRC had read
+375 of its 580 windows after two hours, at about three windows a minute,
+so the run could not end before this session's stop, which ends it.
+``routing``, ``macros``, ``levels`` and ``goals`` were started in a run of
+their own (``--only``, ``build/signoff_top8b``) to get their verdicts
+sooner; see below. The verdict of this layout is therefore not known in
+full, and it is not signed off: ``lvs`` and ``clocks`` fail.
+
+The worst slack in the run's timing reports (``timing/MODE/CORNER``), all
+estimates where a path touches an SRAM:
+
+=====  =============  =============  =============
+mode   SS setup/hold  TT setup/hold  FF setup/hold
+=====  =============  =============  =============
+func   +7.9 / +7.5    +98.3 / +7.6   +138.0 / +5.0
+shift  +640.8 / +7.5  +739.2 / +7.6  +789.5 / +5.0
+=====  =============  =============  =============
+
+Setup at SS is on ``homography_ready`` to
+``u_homography_output.homography_data[14]$_SDFFCE_PP0P_``, hold at FF on
+the scan hop from ``u_result_collector.best_coefficients[50]`` to
+``[74]``, the endpoint that round 7's repair ended on.
+
+The clock slew miss is on ``clock_split_grt1_9_out25479``: a BUFx12 at
+(409.05, 257.58) um drives 10 registers of ``u_descriptor_bank1_even`` up
+to 78 um away, 76.8 um of it on M6; the farthest register's clock pin sees
+61.1 ps at TT. Mend round 6 (``TOP_MEND_CLOCK=1``) puts repeaters on such
+nets; it has not run on this layout.
+
+The project's own checks on this finish (``make -k check-scan-top
+check-reset-x-top check-pixel-bus THREADS=3``, on ``6_final.v``)::
+
+    PASS  scan-top: 68 chains shift through, lengths 86 to 2252 (196 s)
+    PASS  reset-x-top: every control output known after reset (208 s)
+    PASS  pixel-bus: every pixel beat leaves exactly three cycles after it entered (27 s)
+
+Flat timing across both levels (``make -k check-flat-timing
+check-layout-targets STA_TOP_RUN=build/signoff_top8
+STA_TILE_RUN=build/signoff_tile THREADS=3``), each level's sign-off
+netlist and SPEF, with the SRAM paths apart (estimates)::
+
+    func SS  setup +7.9 ps, hold +7.5 ps; SRAM: to inputs 131.8 / 74.8 ps, from outputs 641.8 / 7.5 ps
+    func TT  setup +98.3 ps, hold +7.6 ps; SRAM: to inputs 371.9 / 38.7 ps, from outputs 659.4 / 29.5 ps
+    func FF  setup +138.0 ps, hold +2.5 ps; SRAM: to inputs 486.2 / 17.6 ps, from outputs 669.1 / 41.1 ps
+    shift SS setup +640.8 ps, hold +7.5 ps
+    shift TT setup +739.2 ps, hold +7.6 ps
+    shift FF setup +789.5 ps, hold +2.5 ps
+
+(setup / hold for the SRAM pairs). Every session met setup and hold, the 32
+hops between tiles included.
 
 Time on this machine
 --------------------
@@ -273,9 +448,35 @@ ECO                     112.3
 mend round 1            110.2
 mend round 2            92.2
 mend round 3            56.3
-mend round 4            83.6, stopped; attempt 5: 84.2 in attempt 5
+mend round 4            74.7, 73.9 (stopped), 84.2 (attempt 5)
+mend round 5            73.4 (extraction 0.6)
+Vt ECO                  2.5 (on round 5), 2.9 (on round 7)
+mend round 7            89.5 (extraction 0.6)
+finish                  4.3
+GDS, views              1.0, 2.9
+whole sign-off          over 125 (stopped in DRC)
 ======================  ============
 
-From the ECO to the whole sign-off the top takes about nine hours here,
+From the ECO to the whole sign-off the top takes about eleven hours here,
 more than a working session; each stage keeps its database, and the next
 run starts from the last one written.
+
+Left open
+---------
+
+* ``lvs``: the 2 shorts of round 7. Since 638569d a route that ends with
+  markers names the held data nets of every pass's markers for a further
+  attempt, and ``flow/furlong/mend_7_access.txt`` starts the list with the
+  13 that this layout's passes named (``_13040_``, ``_13113_``,
+  ``_13168_``, ``_13274_``, ``_17888_``, ``net27497``, ``net31587``,
+  ``net7367``, ``net7369``, ``net7423``, ``net8593``, ``net9735``,
+  ``net9768``). That has not run; ``make -j2 gds-top views-top`` reruns
+  round 7 from round 5's database.
+* ``clocks``: 61.1 ps at one clock pin at TT. Round 6
+  (``TOP_MEND_CLOCK=1``) has not run on this layout; with it, round 7
+  reads round 6's markers.
+* ``drc``, and whatever of ``routing``, ``macros``, ``levels`` and
+  ``goals`` had not reported when the runs were stopped.
+* The project's layout-targets check (clock tree slew and skew at SS,
+  utilization, SLVT share) on this layout, if it had not reported (below).
+

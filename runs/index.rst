@@ -9,36 +9,37 @@ hold slack, at FF for the tile and the top's clock tree and routed rows, and
 at SS for the top's placement rows. A dash marks a stage
 that the run did not reach. Area is the cell area without taps and filler.
 
-========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
-run                       commit     stage         WNS (ps)  TNS (ps)  worst     hold      ovfl   DRC          area
-                                                                       setup     (ps)                          (um2)
-========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
-tile, first placement     3cf60d7    placement     0         0         +15.6     +4.8      -      -            6,822
-tile, smaller engine      7733c49    placement     0         0         +9.9      -         -      -            6,803
-top, first placement      15c4300    placement     0         0         +35.0     +14.1     -      -            5,149
-tile, M4 pins             4ca8977    placement     0         0         +33.8     +4.4      -      -            6,802
-top, M4 tile pins         4ca8977    placement     0         0         +22.0     +15.0     -      -            5,172
-tile, first route         f26d0f3    GDS, signoff  0         0         +14.7     +5.8      0      0            7,168
-tile, slew margin route   5d817a6    GDS, PASS     0         0         +18.7     +6.3      0      0            7,178
-top, tile H-tree          861d121    clock tree    0         0         +25.1     +14.6     -      -            6,308
-top, global route         861d121    global route  0         0         +26.0     -39.1     298    -            6,308
-top, first route          066351a    GDS, views    -75.9     -2,347    -75.9     -38.1     298    452 router   6,308
-top, second route         033dfc5    GDS, views    -8.3      -8.3      -8.3      -36.0     151    123 router   5,643
-top, third route          7589a27    GDS, views    -58.5     -460.3    -58.5     -55.8     246    49 router    5,685
-top, first ECO            1754830    GDS, views    -39.4     -141.3    -39.4     -70.2     317    68 router    5,858
-top, fourth layout        5eef8ef    GDS, views    -54.7     -85.9     -54.7     -36.9     337    73 router    5,806
-top, fifth layout *       f9abe94    GDS, views    -19.9     -23.2     -19.9     -37.0     152    25 router    5,985
-top, sixth layout         0c677fc    GDS, views    0         0         +4.3      +2.5      172    15 router    6,093
-top, seventh layout       5d554f7    GDS, views    0         0         +8.9      +0.3      132    10 router    6,345
-top, seventh, one run     5d554f7    whole signoff 0         0         +8.9      +0.3      132    10 router    6,345
-top, mend trial           f5b0711    whole signoff 0         0         +0.4      +7.8      -      224 router   6,356
-top, mend with round 4    43e9f68    whole signoff 0         0         +2.6      +8.1      -      0            6,359
-top, mend with round 5    0f1e7fd    signoff PASS  0         0         +2.6      +8.1      -      0            6,359
-top, clock repeaters      02f211e    timing group  0         0         +5.8      +4.0      -      0 router     6,363
-tile, clean rebuild       0b0f188    signoff PASS  0         0         +18.7     +6.3      0      0            7,178
-top, eighth layout        0b0f188    clock tree    -76.7     -592.6    -76.7     +0.5      -      -            6,163
-top, eighth layout        0b0f188    global route  -23.4     -23.4     -23.4     -85.8     215    -            6,130
-========================  =========  ============  ========  ========  ========  ========  =====  ===========  =======
+========================  =========  =============  ========  ========  ========  ========  =====  ===========  =======
+run                       commit     stage          WNS (ps)  TNS (ps)  worst     hold      ovfl   DRC          area
+                                                                        setup     (ps)                          (um2)
+========================  =========  =============  ========  ========  ========  ========  =====  ===========  =======
+tile, first placement     3cf60d7    placement      0         0         +15.6     +4.8      -      -            6,822
+tile, smaller engine      7733c49    placement      0         0         +9.9      -         -      -            6,803
+top, first placement      15c4300    placement      0         0         +35.0     +14.1     -      -            5,149
+tile, M4 pins             4ca8977    placement      0         0         +33.8     +4.4      -      -            6,802
+top, M4 tile pins         4ca8977    placement      0         0         +22.0     +15.0     -      -            5,172
+tile, first route         f26d0f3    GDS, signoff   0         0         +14.7     +5.8      0      0            7,168
+tile, slew margin route   5d817a6    GDS, PASS      0         0         +18.7     +6.3      0      0            7,178
+top, tile H-tree          861d121    clock tree     0         0         +25.1     +14.6     -      -            6,308
+top, global route         861d121    global route   0         0         +26.0     -39.1     298    -            6,308
+top, first route          066351a    GDS, views     -75.9     -2,347    -75.9     -38.1     298    452 router   6,308
+top, second route         033dfc5    GDS, views     -8.3      -8.3      -8.3      -36.0     151    123 router   5,643
+top, third route          7589a27    GDS, views     -58.5     -460.3    -58.5     -55.8     246    49 router    5,685
+top, first ECO            1754830    GDS, views     -39.4     -141.3    -39.4     -70.2     317    68 router    5,858
+top, fourth layout        5eef8ef    GDS, views     -54.7     -85.9     -54.7     -36.9     337    73 router    5,806
+top, fifth layout *       f9abe94    GDS, views     -19.9     -23.2     -19.9     -37.0     152    25 router    5,985
+top, sixth layout         0c677fc    GDS, views     0         0         +4.3      +2.5      172    15 router    6,093
+top, seventh layout       5d554f7    GDS, views     0         0         +8.9      +0.3      132    10 router    6,345
+top, seventh, one run     5d554f7    whole signoff  0         0         +8.9      +0.3      132    10 router    6,345
+top, mend trial           f5b0711    whole signoff  0         0         +0.4      +7.8      -      224 router   6,356
+top, mend with round 4    43e9f68    whole signoff  0         0         +2.6      +8.1      -      0            6,359
+top, mend with round 5    0f1e7fd    signoff PASS   0         0         +2.6      +8.1      -      0            6,359
+top, clock repeaters      02f211e    timing group   0         0         +5.8      +4.0      -      0 router     6,363
+tile, clean rebuild       0b0f188    signoff PASS   0         0         +18.7     +6.3      0      0            7,178
+top, eighth layout        0b0f188    clock tree     -76.7     -592.6    -76.7     +0.5      -      -            6,163
+top, eighth layout        0b0f188    global route   -23.4     -23.4     -23.4     -85.8     215    -            6,130
+top, eighth layout        8570db8    whole signoff  0         0         +7.9      +5.0      -      2 router     -
+========================  =========  =============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,
 since fixed) and fails equivalence, so its figures are physical only.
@@ -108,7 +109,10 @@ Records:
 * ``furlong_route8.rst``: everything rebuilt from a clean build folder,
   the tile to its passing sign-off and the top with 28 ps of hold
   uncertainty on its late registers during the tree's hold repair (it had
-  been 0.028 ps).
+  been 0.028 ps), through mend round 7 (new), the finish, GDS and views;
+  its whole sign-off run fails on lvs (2 shorts) and clocks (61.1 ps at
+  one clock pin at TT), and its DRC had not finished when the run was
+  stopped. Picture: ``furlong_route8.png``.
 * ``rtl_freeze.rst``: the RTL freeze, with the cell areas and the outline.
 * ``sim_checks.rst``: scan shift, four-state reset and pixel bus checks on
   the netlists.
