@@ -356,7 +356,7 @@ Sign-off
 
 The whole ``signoff run signoff/furlong.toml --out build/signoff_top8
 -j8`` started at 01:13 on the finish of commit 8570db8's flow. Its lines,
-as printed up to the time this record was written (2 h 5 min in)::
+as printed up to the time this record was written (2 h 35 min in)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 68 s
@@ -385,14 +385,19 @@ as printed up to the time this record was written (2 h 5 min in)::
     PASS  constrained  19 of 19 items passed, 6167 s
     PASS  sdc          21 of 21 items passed, 6169 s
     PASS  ir           2 of 2 items passed, 7142 s
+    FAIL  routing      4 of 6 items passed, 8002 s
+            fail rules/Short/M3: 2 in .../routing/violations.txt: _13040_ and net27497 at 284.733 285.510 um, net7367 and net7369 at 285.561 282.303 um
+            fail shorts: 2 shorts: _13040_ to net27497 on M3 at 284.733 285.512 um, net7367 to net7369 on M3 at 285.561 282.313 um
+    PASS  macros       19 of 19 items passed, 8066 s
 
-DRC, routing, macros, levels and goals had not reported: DRC had read
-375 of its 580 windows after two hours, at about three windows a minute,
-so the run could not end before this session's stop, which ends it.
-``routing``, ``macros``, ``levels`` and ``goals`` were started in a run of
-their own (``--only``, ``build/signoff_top8b``) to get their verdicts
-sooner; see below. The verdict of this layout is therefore not known in
-full, and it is not signed off: ``lvs`` and ``clocks`` fail.
+DRC, levels and goals had not reported: DRC had read 478 of its 580
+windows after 2 h 35 min, at about three windows a minute, so the run
+could not end before this session's stop, which ends it. ``routing``,
+``macros``, ``levels`` and ``goals`` were also started in a run of their
+own (``--only``, ``build/signoff_top8b``), which had not reported either.
+The verdict of this layout is therefore not known in full, and it is not
+signed off: ``lvs``, ``routing`` (the same 2 shorts) and ``clocks``
+fail.
 
 The worst slack in the run's timing reports (``timing/MODE/CORNER``), all
 estimates where a path touches an SRAM:
@@ -454,7 +459,7 @@ Vt ECO                  2.5 (on round 5), 2.9 (on round 7)
 mend round 7            89.5 (extraction 0.6)
 finish                  4.3
 GDS, views              1.0, 2.9
-whole sign-off          over 125 (stopped in DRC)
+whole sign-off          over 155 (stopped in DRC)
 ======================  ============
 
 From the ECO to the whole sign-off the top takes about eleven hours here,
@@ -475,8 +480,15 @@ Left open
 * ``clocks``: 61.1 ps at one clock pin at TT. Round 6
   (``TOP_MEND_CLOCK=1``) has not run on this layout; with it, round 7
   reads round 6's markers.
-* ``drc``, and whatever of ``routing``, ``macros``, ``levels`` and
-  ``goals`` had not reported when the runs were stopped.
-* The project's layout-targets check (clock tree slew and skew at SS,
-  utilization, SLVT share) on this layout, if it had not reported (below).
+* ``drc``, ``levels`` and ``goals``, which had not reported when the run
+  was stopped.
+* The project's clock check (``make check-layout-targets``, on the sign-off
+  run's database and SPEF) misses at every corner: at SS 66 clock tree
+  pins over 60 ps (worst 229.9 ps at ``clock_split_grt1_2/A``), register
+  skew 309.5 ps in func mode against the 50 ps goal (254.0 at TT, 226.2 at
+  FF), and 58 port registers beyond 30 ps of the mean at SS (8 at TT and
+  FF, furthest +47.7 ps at ``u_frame_loader.beat_data[0]``). Its layout
+  targets pass: band utilization 49.0% (6,322 um2 of cells), SLVT 3.5% of
+  52,192 cells. The seventh layout's figures were 44 pins, 157.7 ps and 1
+  port register at SS.
 

@@ -38,7 +38,7 @@ top, clock repeaters      02f211e    timing group   0         0         +5.8    
 tile, clean rebuild       0b0f188    signoff PASS   0         0         +18.7     +6.3      0      0            7,178
 top, eighth layout        0b0f188    clock tree     -76.7     -592.6    -76.7     +0.5      -      -            6,163
 top, eighth layout        0b0f188    global route   -23.4     -23.4     -23.4     -85.8     215    -            6,130
-top, eighth layout        8570db8    whole signoff  0         0         +7.9      +5.0      -      2 router     -
+top, eighth layout        8570db8    whole signoff  0         0         +7.9      +5.0      -      2 router     6,322
 ========================  =========  =============  ========  ========  ========  ========  =====  ===========  =======
 
 \* The fifth layout's netlist is wrong in five pins (a scan stitching fault,

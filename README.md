@@ -38,9 +38,9 @@ round 7 (hold repair at FF and the router's leftover markers, commit
 `signoff run` (`build/signoff_top8`) fails, among the checks that had
 reported when these figures were written, on `lvs`: two shorts on M3
 between nets that round 7 held and its router moved (`_13040_` to
-`net27497`, `net7367` to `net7369`), and on `clocks`: one clock pin at
-61.1 ps of slew at TT against 60. Its `drc` had not finished when the
-run was stopped at the end of the working session
+`net27497`, `net7367` to `net7369`; `routing` fails on the same two), and
+on `clocks`: one clock pin at 61.1 ps of slew at TT against 60. Its `drc`,
+`levels` and `goals` had not finished when the run was stopped at the end of the working session
 (`runs/furlong_route8.rst`). Since commit 638569d round 7 routes such held
 nets too in a further attempt, starting from the 13 that the eighth
 layout's passes named (`flow/furlong/mend_7_access.txt`); that has not yet
@@ -88,14 +88,14 @@ Bench figures come from the tile's sign-off run, which runs the whole bench.
 | tile cells | about 28,000 (ceiling 56,000) | 47,208 synthesized, 50,234 placed | tile sign-off, b16edd7 |
 | top's own cells | about 13,000 (ceiling 26,000) | 25,826 synthesized | synthesis, 7733c49 |
 | utilization, tile | 58% | 57.5% routed | tile sign-off, b16edd7 |
-| utilization, top band | 52% | 48.3% | layout targets, seventh layout, 0f1e7fd, within the check's 5 points but below the target |
-| SLVT share | <= 28% | 4.1% top, 3.7% tile | layout targets, seventh layout, 0f1e7fd |
+| utilization, top band | 52% | 49.0% | layout targets, eighth layout, 8570db8, within the check's 5 points but below the target |
+| SLVT share | <= 28% | 3.5% top, 3.7% tile | layout targets, eighth layout, 8570db8 |
 | clock, tile | slew <= 60 ps | 263 ps insertion, 45 ps skew, 40.7 ps slew | tile sign-off, 5d817a6 |
-| clock, top | slew <= 60 ps, port registers within 50 ps | clock pin slew 61.1 ps at TT at one of 6,867 pins, missed (sign-off `clocks`); the rest of `clocks` passes; own check on the seventh layout: 44 clock tree pins over 60 ps at SS (worst 125.0 ps), register skew 157.7 ps against the 50 ps goal, 1 port register beyond 30 ps at SS and 13 at FF, missed | top sign-off run, eighth layout, 8570db8; layout targets, seventh layout, 0f1e7fd |
+| clock, top | slew <= 60 ps, port registers within 50 ps | sign-off: clock pin slew 61.1 ps at TT at one of 6,867 register clock pins, missed; the rest of `clocks` passes; own check: 66 clock tree pins over 60 ps at SS (worst 229.9 ps at `clock_split_grt1_2/A`), register skew 309.5 / 254.0 / 226.2 ps at SS / TT / FF in func mode against the 50 ps goal, 58 port registers beyond 30 ps of the mean at SS and 8 at FF (furthest +47.7 ps), missed | top sign-off run and layout targets, eighth layout, 8570db8 |
 | outline | about 1.2 tall by 1 wide | 490 x 576 um (1.18) | 7589a27 |
 | pixel bus | exactly three stages | three stages in every bench run and on the final netlist | eighth layout, 8570db8 |
 | DRC, LVS, tile | clean | 0 DRC, LVS clean | tile sign-off, 5d817a6 |
-| DRC, LVS, top | clean | LVS: 2 shorts on M3, missed; DRC not finished when the run was stopped (375 of 580 windows read); seventh layout: DRC no marker on its 580 windows, LVS clean | top sign-off run, eighth layout, 8570db8; seventh layout, 0f1e7fd |
+| DRC, LVS, top | clean | LVS: 2 shorts on M3, missed; DRC not finished when the run was stopped (478 of 580 windows read); router check: the same 2 shorts; seventh layout: DRC no marker on its 580 windows, LVS clean | top sign-off run, eighth layout, 8570db8; seventh layout, 0f1e7fd |
 | static IR drop | 0.5% tile, 1.5% top | 0.35% VDD, 0.21% VSS tile; top `ir` passes on the eighth layout (its figures are written only at the run's end, which was not reached); seventh layout 1.365% VDD, 1.037% VSS | tile sign-off 5d817a6; top sign-off run, eighth layout, 8570db8; seventh layout, 0f1e7fd |
 
 RTL freeze is declared at commit 7733c49. The measured cell areas are
@@ -135,15 +135,19 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   M3 between held nets that mend round 7's router moved (`_13040_` to
   `net27497`, `net7367` to `net7369`), and on `clocks`: 61.1 ps of clock
   slew at TT at `u_descriptor_bank1_even.read_data[75]$_DFF_P_/CLK`
-  against 60 ps, on a BUFx12 net of 78 um. Its `drc` had not finished
-  (375 of 580 windows) when the run was stopped at the session's end, and
-  `routing`, `macros`, `levels` and `goals` are in
-  `runs/furlong_route8.rst` as far as they ran. Round 7 with its further
+  against 60 ps, on a BUFx12 net of 78 um; `routing` fails on the same
+  two shorts. Its `drc` (478 of 580 windows read), `levels` and `goals`
+  had not finished when the run was stopped at the session's end. Round 7 with its further
   attempt (638569d and after, starting from `mend_7_access.txt`) and mend
   round 6 for the clock net have not run; until the top passes, it is not
   signed off with the current flow. From the ECO to sign-off the top takes
   about eleven hours on the machine of this run.
-- The project's own clock check of the top misses on the seventh layout: 44 clock tree pins over
+- The project's own clock check of the top misses on the eighth layout
+  (`make check-layout-targets` on its sign-off run): 66 clock tree pins
+  over 60 ps at SS (worst 229.9 ps at `clock_split_grt1_2/A`), register
+  skew 309.5 ps at SS against the 50 ps goal, and 58 port registers beyond
+  30 ps of the mean at SS (8 at TT and FF, furthest +47.7 ps).
+- It missed on the seventh layout too: 44 clock tree pins over
   60 ps at SS (worst 125.0 ps at the input of `clock_split_eco_2`, a
   buffer that the ECO split off a level-1 net), a register skew of
   157.7 ps against the 50 ps goal, and 1 port register beyond 30 ps of the
